@@ -32,6 +32,27 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
+# Drivers of the pins over the slew limit on the extraction. On one layout
+# repair left such a driver at its size and only changed its threshold, and
+# the pin stayed over the limit, so these drivers are sized up further below.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] $pin_name
+  }
+}
+utl::info FLW 993 "ECO: [dict size $slew_drivers] drivers of slew violators on the extraction."
+
 # Cells and their nets' pins as they stand, to tell afterwards what changed
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -98,6 +119,35 @@ legalize_changed $block $cells_before
 # on this grid, sign-off found a slew buffer 40 um from its ten loads at
 # 0.45 ns, so slew is repaired once more on the legal placement.
 repair_design -slew_margin 10 -verbose
+
+# Size up each driver of a slew violator found on the extraction to the
+# smallest cell of its family and threshold with at least twice its drive
+foreach name [dict keys $slew_drivers] {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    continue
+  }
+  set master [get_name [get_lib_cells -of_objects $cell]]
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)(_ASAP7_75t_[RL])$} $master -> family drive - threshold]} {
+    utl::warn FLW 994 "ECO: no larger size for $name ($master)."
+    continue
+  }
+  set stronger {}
+  foreach candidate [get_lib_cells -quiet */${family}x*${threshold}] {
+    set candidate_name [get_name $candidate]
+    if {[regexp "^${family}x(\[0-9\]+)f?${threshold}\$" $candidate_name -> candidate_drive]
+        && $candidate_drive >= 2 * $drive} {
+      lappend stronger [list [get_property $candidate area] $candidate_name]
+    }
+  }
+  if {$stronger eq {}} {
+    utl::warn FLW 994 "ECO: no larger size for $name ($master)."
+    continue
+  }
+  set larger [lindex [lsort -real -index 0 $stronger] 0 1]
+  replace_cell $name $larger
+  utl::info FLW 995 "ECO: $name $master to $larger, driving [dict get $slew_drivers $name]."
+}
 set changed [legalize_changed $block $cells_before]
 
 # Wires of every net whose pins changed or moved go, and are routed again
