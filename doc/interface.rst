@@ -180,10 +180,14 @@ order they are sent, so slot s of a beat whose first lane is ``rd_lane`` holds
 lane ``rd_lane + s``.
 
 Eligibility. A window entry is eligible when it is not blocked (see
-`Ordering`_), no older entry in the window has the same position, and the tile
-request accepted at the north port and not yet started (if any) is not for its
-position. That exclusion covers the request's start cycle. From the start edge
-on, the blocked flags keep such entries out.
+`Ordering`_), no older entry in the window has the same position, and the held
+tile request (if any) is not for its position. A tile request is held from the
+edge at which it leaves the north pin register (see `Tile load/store port
+(north)`_) until it starts, and the exclusion covers its start cycle. From the
+start edge on, the blocked flags keep such entries out. A request that is still
+in the pin register keeps nothing out. A quad at its position can therefore be
+picked in the cycle after the request's accepting edge, and the request then
+waits for that quad's write-back.
 
 Pick. In each cycle, with at least one credit:
 

@@ -269,10 +269,12 @@ What the models leave out
 Decisions in the models
 -----------------------
 
-* The held tile request is one that is accepted and not yet started. Its
-  position is kept out of the pick in every cycle it waits, including its start
-  cycle. From the start edge the blocked flags keep entries at that position
-  out.
+* The held tile request is one that is accepted and not yet started. The
+  models have no north pin register, so a request is held from its accepting
+  edge. In the design it is held from the edge at which it leaves the pin
+  register, and it keeps nothing out of the pick before then. Its position is
+  kept out of the pick in every cycle it is held, including its start cycle.
+  From the start edge the blocked flags keep entries at that position out.
 * A tile store gives its position back at the edge at which the SRAM reads the
   row, and a tile load at the edge at which it writes. Both are clears, which
   unblock entries like a write-back's clear.
