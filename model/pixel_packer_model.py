@@ -154,7 +154,7 @@ class Wave:
 
 # Pick rule, shared by the model and its tests
 
-def eligible_entries(window, owned, tile_waiting):
+def eligible_entries(window, owned, held_position):
     """Entries, oldest first, that the pick may take in this cycle."""
     seen = set()
     result = []
@@ -164,7 +164,7 @@ def eligible_entries(window, owned, tile_waiting):
         seen.add(position)
         if not first_at_position:
             continue
-        if position in owned or position in tile_waiting:
+        if position in owned or position == held_position:
             continue
         result.append(quad)
     return result
@@ -289,11 +289,10 @@ class PixelPacker:
     # Pick, for the cycle that ends at the coming edge
 
     def pick(self, cycle):
-        # A request still in the pin register is accepted and not yet started,
-        # so its position is kept out of the pick as the held request's is.
-        tile_waiting = {request.position for request in (self.tile_pin, self.tile_held)
-                        if request is not None}
-        eligible = eligible_entries(self.window, self.owner, tile_waiting)
+        # Only the held request keeps its position out, up to its start cycle.
+        # A request still in the pin register does not, so a quad there can go first.
+        held = self.tile_held.position if self.tile_held is not None else None
+        eligible = eligible_entries(self.window, self.owner, held)
         timeout = max(self.timeout, 1)
         due = None
         if self.wave_open is None:

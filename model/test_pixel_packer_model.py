@@ -109,21 +109,20 @@ def numbered(quads):
 def test_pick_oldest_per_bank_then_oldest():
     window = numbered([Quad(0, 0), Quad(0, 1), Quad(1, 0), Quad(8, 0), Quad(2, 0)])
     assert bank_of(window[0].position) == bank_of(window[3].position)
-    eligible = eligible_entries(window, owned={}, tile_waiting=set())
+    eligible = eligible_entries(window, owned={}, held_position=None)
     beat = choose_beat(eligible, 0, 0, 8)
     assert [quad.sequence for quad in beat] == [0, 1, 2, 4]
 
 
 def test_pick_lane_limit_and_state():
     window = numbered([Quad(x, 0, state=3 if x == 2 else 0) for x in range(8)])
-    beat = choose_beat(eligible_entries(window, {}, set()), 0, 12, 8)
+    beat = choose_beat(eligible_entries(window, {}, None), 0, 12, 8)
     assert [quad.x for quad in beat] == [0, 1, 3, 4]
 
 
 def test_eligibility_blocks_younger_and_owned_and_held():
-    window = numbered([Quad(0, 0), Quad(0, 0), Quad(1, 0), Quad(2, 0), Quad(3, 0)])
-    eligible = eligible_entries(window, owned={position_of(1, 0): 5},
-                                tile_waiting={position_of(2, 0), position_of(3, 0)})
+    window = numbered([Quad(0, 0), Quad(0, 0), Quad(1, 0), Quad(2, 0)])
+    eligible = eligible_entries(window, owned={position_of(1, 0): 5}, held_position=position_of(2, 0))
     assert [quad.sequence for quad in eligible] == [0]
 
 
@@ -401,7 +400,7 @@ def test_tile_store_responses_wait_in_order():
     assert bench.packer.outputs["tls_rsp_index"] == positions[1]
 
 
-def test_window_quad_waits_for_request_in_pin_register():
+def test_quad_goes_before_request_in_pin_register():
     bench = Bench()
     bench.run(2)
     position = position_of(14, 6)
@@ -409,11 +408,22 @@ def test_window_quad_waits_for_request_in_pin_register():
     arrived = bench.accept([Quad(14, 6)])
     assert offer(bench, TileRequest(store=True, position=position))
 
-    # Kept out of the pick from the accepting edge, the quad reads after the store
-    bench.run(10)
-    assert [edge for edge, _ in bench.beats] == [arrived + 8]
-    bench.run(2)
-    assert bench.packer.outputs["tls_rsp_data"] == 0xD0
+    # Picked in the cycle after the request's accepting edge, which is still in the pin register
+    bench.run(5)
+    assert [edge for edge, _ in bench.beats] == [arrived + 5]
+    beat = bench.beats[0][1]
+    assert beat.data == [0xD0]
+
+    # The request waits held for the quad's write-back and returns the written row
+    assert bench.packer.tile_held.position == position
+    assert not bench.packer.outputs["tls_rsp_valid"]
+    bench.write_back(beat, data=[0x5A])
+    valid = []
+    for _ in range(8):
+        bench.step(tls_rsp_ready=False)
+        valid.append(bench.packer.outputs["tls_rsp_valid"])
+    assert valid.index(1) + 1 == 7
+    assert bench.packer.outputs["tls_rsp_data"] == 0x5A
 
 
 def test_tile_requests_accepted_every_second_edge():
