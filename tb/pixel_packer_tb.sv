@@ -678,8 +678,10 @@ module pixel_packer_tb;
     pos = int'(tls_req_index);
     last_tile_accept = c;
     tile_accept_edges.push_back(c);
+    // In cycle c the request is still in the pin register, which keeps nothing
+    // out of the pick, so that cycle is checked exactly.
     if (loose_end.size() == 0 || loose_end[loose_end.size() - 1] != FOREVER) begin
-      loose_start.push_back(c);
+      loose_start.push_back(c + 1);
       loose_end.push_back(FOREVER);
     end
     if (tls_req_store) begin

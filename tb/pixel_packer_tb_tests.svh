@@ -543,6 +543,9 @@ task automatic test_tile();
   logic [255:0] rows[8];
   logic [255:0] expected;
   logic [9:0] pos;
+  int accept_edge;
+  int write_edge;
+  int response_edge;
   max_cycles = 14000;
   shader_depth = 16;
   shader_delay_min = 20;
@@ -610,6 +613,44 @@ task automatic test_tile();
   wait_drain(300);
   if (rbeats[beat_of_primitive(2201)].data[0] !== expected)
     fail("quad after a load to a position in flight did not read the loaded row");
+
+  // A store accepted at A+1 for the position of a quad accepted at A. The store
+  // is in the pin register while the quad is picked, so the quad goes first, and
+  // the store waits for its write-back and returns the written row.
+  shader_hold = 1'b1;
+  pos = {5'd7, 5'd9};
+  accept_edge = cycle + 2;
+  send_quads_at(accept_edge, '{make_desc(pos, 4'hf, 10'd1, 24'd2250)});
+  request.store = 1'b1;
+  request.pos = pos;
+  tile_pause = 1'b1;
+  tile_q.push_back(request);
+  wait_cycles(1);
+  tile_pause = 1'b0;
+  wait_picked(2250, 40);
+  if (tile_accept_edges.size() == 0 || tile_accept_edges[tile_accept_edges.size() - 1] != accept_edge + 1)
+    fail("store behind a quad not accepted at A+1");
+  if (rbeats[beat_of_primitive(2250)].arrival != accept_edge + 5)
+    fail($sformatf("quad at the position of a store in the pin register loaded rd_ at A+%0d, expected A+5",
+                   rbeats[beat_of_primitive(2250)].arrival - accept_edge));
+  wait_cycles(10);
+  if (tls_rsp_valid === 1'b1 || stores.size() != 1)
+    fail("store answered before the write-back of the quad picked ahead of it");
+  write_edge = cycle + 2;
+  schedule_wb(beat_of_primitive(2250), write_edge, '1, 1'b0);
+  response_edge = NEVER;
+  while (response_edge == NEVER && cycle < write_edge + 20) begin
+    @(tick_done);
+    if (tls_rsp_valid === 1'b1)
+      response_edge = cycle;
+  end
+  if (response_edge == NEVER)
+    fail("store behind a write-back not answered");
+  else if (tls_rsp_data !== shadow[pos])
+    fail("store behind a write-back did not return the written row");
+  release_held(0);
+  shader_hold = 1'b0;
+  wait_drain(300);
 
   // A store to a position of the last beat sent, long after its write-back
   for (int index = 0; index < WAVE_LANES; index++)
