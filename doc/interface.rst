@@ -458,6 +458,30 @@ whose bank port is free, the ports and the tile buffer see:
      - A store's response is on the port (``tls_rsp_valid`` high), if no
        earlier response is still waiting
 
+A held request whose position is in flight starts in the first cycle in which
+the position is clear, counting a clear at the edge that begins that cycle. For
+a request that waits for an in-flight quad, E is the edge at which the quad's
+write-back is written into the SRAM (E = W+2 for a write-back accepted at edge
+W). With the bank port free, the ports and the tile buffer see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - The write-back writes the SRAM and gives the position back. The request
+       starts in the cycle that follows.
+   * - E+1
+     - The request takes the position.
+   * - E+2
+     - A load writes the SRAM, a store reads it. The position is given back. A
+       request waiting in the pin register moves to the held stage, and the
+       next request can be accepted at E+3.
+   * - E+5
+     - A store's response is on the port, if no earlier response is still
+       waiting
+
 ``tls_idle`` is high in a cycle only if, at the edge that began it, nothing was
 held in the west input register, the window, the in-flight positions (quads
 between pick and SRAM write), or the tile request stages, and no quad and no
