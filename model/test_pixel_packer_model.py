@@ -426,6 +426,33 @@ def test_quad_goes_before_request_in_pin_register():
     assert bench.packer.outputs["tls_rsp_data"] == 0x5A
 
 
+@pytest.mark.parametrize("store", [False, True])
+def test_waiting_request_edges_after_write_back(store):
+    bench = Bench()
+    position = position_of(22, 9)
+    bench.accept([Quad(22, 9)])
+    bench.run(6)
+    beat = bench.beats[0][1]
+    assert offer(bench, TileRequest(store=store, position=position, data=0x99))
+    bench.run(3)
+    bench.write_back(beat, data=[0x44])
+
+    # E = W+2 gives the position back, the start takes it at E+1, the access is at E+2
+    trace = []
+    for _ in range(8):
+        bench.step(tls_rsp_ready=False)
+        trace.append((bench.packer.owner.get(position), bench.packer.tile[position],
+                      bench.packer.outputs["tls_rsp_valid"]))
+    owners = [owner for owner, _, _ in trace]
+    assert owners[:4] == [beat.quads[0].sequence, None, "tile", None]
+    rows = [row for _, row, _ in trace]
+    assert rows[:4] == [0, 0x44, 0x44, 0x44 if store else 0x99]
+    valid = [rsp for _, _, rsp in trace]
+    assert valid == ([0] * 6 + [1, 1] if store else [0] * 8)
+    if store:
+        assert bench.packer.outputs["tls_rsp_data"] == 0x44
+
+
 def test_tile_requests_accepted_every_second_edge():
     bench = Bench()
     bench.run(2)
