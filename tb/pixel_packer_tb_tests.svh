@@ -616,7 +616,8 @@ task automatic test_tile();
 
   // A store accepted at A+1 for the position of a quad accepted at A. The store
   // is in the pin register while the quad is picked, so the quad goes first, and
-  // the store waits for its write-back and returns the written row.
+  // the store waits for its write-back: the write at E = W+2 gives the position
+  // back, the store starts in the cycle after E and its row is on the port at E+5.
   shader_hold = 1'b1;
   pos = {5'd7, 5'd9};
   accept_edge = cycle + 2;
@@ -646,6 +647,8 @@ task automatic test_tile();
   end
   if (response_edge == NEVER)
     fail("store behind a write-back not answered");
+  else if (response_edge != write_edge + 7)
+    fail($sformatf("store behind a write-back answered at W+%0d, expected W+7 (E+5)", response_edge - write_edge));
   else if (tls_rsp_data !== shadow[pos])
     fail("store behind a write-back did not return the written row");
   release_held(0);
