@@ -655,6 +655,44 @@ task automatic test_tile();
   shader_hold = 1'b0;
   wait_drain(300);
 
+  // A load waits for a quad in the same way. A store to a free position, accepted
+  // behind it, stays in the pin register until the load writes at E+2, so its row
+  // is on the port at E+7.
+  shader_hold = 1'b1;
+  pos = {5'd7, 5'd10};
+  send_quads_at(cycle + 2, '{make_desc(pos, 4'hf, 10'd1, 24'd2260)});
+  wait_picked(2260, 40);
+  request.store = 1'b0;
+  request.pos = pos;
+  request.data = random_row();
+  tile_q.push_back(request);
+  request.store = 1'b1;
+  request.pos = {5'd8, 5'd10};
+  tile_q.push_back(request);
+  wait_cycles(10);
+  if (tile_q.size() != 0 || stores.size() != 1)
+    fail("load and store behind a quad not both accepted, or the store answered");
+  write_edge = cycle + 2;
+  schedule_wb(beat_of_primitive(2260), write_edge, '1, 1'b0);
+  response_edge = NEVER;
+  while (response_edge == NEVER && cycle < write_edge + 20) begin
+    @(tick_done);
+    if (tls_rsp_valid === 1'b1)
+      response_edge = cycle;
+  end
+  if (response_edge == NEVER)
+    fail("store behind a waiting load not answered");
+  else if (response_edge != write_edge + 9)
+    fail($sformatf("store behind a waiting load answered at W+%0d, expected W+9 (E+7)", response_edge - write_edge));
+  release_held(0);
+  shader_hold = 1'b0;
+  wait_drain(300);
+  request.store = 1'b1;
+  request.pos = pos;
+  tile_q.push_back(request);
+  wait_response(pos, request.data, "store after a load that waited for a quad", 40);
+  wait_drain(300);
+
   // A store to a position of the last beat sent, long after its write-back
   for (int index = 0; index < WAVE_LANES; index++)
     offer_q.push_back(quad(8 + index % 8, 14 + index / 8, 1, 2400 + index));
