@@ -28,7 +28,7 @@ sign-off command's or the project's own checks.
 | Cells | about 82,000 (estimate) | 98,921 at synthesis | `make synth`, RTL f4d9ab5 |
 | Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
 | Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion | sign-off command, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; a second draw 30 of 30, 18 of 20 | sign-off command, mutants (second draw with `--seed 2`) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; a second draw 30 of 30, 19 of 20 (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants at commit 5403fcb (second draw with `--seed 2`) |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns | flow, `3_place_timing.rpt` |
