@@ -180,10 +180,14 @@ order they are sent, so slot s of a beat whose first lane is ``rd_lane`` holds
 lane ``rd_lane + s``.
 
 Eligibility. A window entry is eligible when it is not blocked (see
-`Ordering`_), no older entry in the window has the same position, and the tile
-request accepted at the north port and not yet started (if any) is not for its
-position. That exclusion covers the request's start cycle. From the start edge
-on, the blocked flags keep such entries out.
+`Ordering`_), no older entry in the window has the same position, and the held
+tile request (if any) is not for its position. A tile request is held from the
+edge at which it leaves the north pin register (see `Tile load/store port
+(north)`_) until it starts, and the exclusion covers its start cycle. From the
+start edge on, the blocked flags keep such entries out. A request that is still
+in the pin register keeps nothing out. A quad at its position can therefore be
+picked in the cycle after the request's accepting edge, and the request then
+waits for that quad's write-back.
 
 Pick. In each cycle, with at least one credit:
 
@@ -453,6 +457,30 @@ whose bank port is free, the ports and the tile buffer see:
    * - A+6
      - A store's response is on the port (``tls_rsp_valid`` high), if no
        earlier response is still waiting
+
+A held request whose position is in flight starts in the first cycle in which
+the position is clear, counting a clear at the edge that begins that cycle. For
+a request that waits for an in-flight quad, E is the edge at which the quad's
+write-back is written into the SRAM (E = W+2 for a write-back accepted at edge
+W). With the bank port free, the ports and the tile buffer see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - The write-back writes the SRAM and gives the position back. The request
+       starts in the cycle that follows.
+   * - E+1
+     - The request takes the position.
+   * - E+2
+     - A load writes the SRAM, a store reads it. The position is given back. A
+       request waiting in the pin register moves to the held stage, and the
+       next request can be accepted at E+3.
+   * - E+5
+     - A store's response is on the port, if no earlier response is still
+       waiting
 
 ``tls_idle`` is high in a cycle only if, at the edge that began it, nothing was
 held in the west input register, the window, the in-flight positions (quads

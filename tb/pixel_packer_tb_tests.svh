@@ -543,6 +543,9 @@ task automatic test_tile();
   logic [255:0] rows[8];
   logic [255:0] expected;
   logic [9:0] pos;
+  int accept_edge;
+  int write_edge;
+  int response_edge;
   max_cycles = 14000;
   shader_depth = 16;
   shader_delay_min = 20;
@@ -610,6 +613,85 @@ task automatic test_tile();
   wait_drain(300);
   if (rbeats[beat_of_primitive(2201)].data[0] !== expected)
     fail("quad after a load to a position in flight did not read the loaded row");
+
+  // A store accepted at A+1 for the position of a quad accepted at A. The store
+  // is in the pin register while the quad is picked, so the quad goes first, and
+  // the store waits for its write-back: the write at E = W+2 gives the position
+  // back, the store starts in the cycle after E and its row is on the port at E+5.
+  shader_hold = 1'b1;
+  pos = {5'd7, 5'd9};
+  accept_edge = cycle + 2;
+  send_quads_at(accept_edge, '{make_desc(pos, 4'hf, 10'd1, 24'd2250)});
+  request.store = 1'b1;
+  request.pos = pos;
+  tile_pause = 1'b1;
+  tile_q.push_back(request);
+  wait_cycles(1);
+  tile_pause = 1'b0;
+  wait_picked(2250, 40);
+  if (tile_accept_edges.size() == 0 || tile_accept_edges[tile_accept_edges.size() - 1] != accept_edge + 1)
+    fail("store behind a quad not accepted at A+1");
+  if (rbeats[beat_of_primitive(2250)].arrival != accept_edge + 5)
+    fail($sformatf("quad at the position of a store in the pin register loaded rd_ at A+%0d, expected A+5",
+                   rbeats[beat_of_primitive(2250)].arrival - accept_edge));
+  wait_cycles(10);
+  if (tls_rsp_valid === 1'b1 || stores.size() != 1)
+    fail("store answered before the write-back of the quad picked ahead of it");
+  write_edge = cycle + 2;
+  schedule_wb(beat_of_primitive(2250), write_edge, '1, 1'b0);
+  response_edge = NEVER;
+  while (response_edge == NEVER && cycle < write_edge + 20) begin
+    @(tick_done);
+    if (tls_rsp_valid === 1'b1)
+      response_edge = cycle;
+  end
+  if (response_edge == NEVER)
+    fail("store behind a write-back not answered");
+  else if (response_edge != write_edge + 7)
+    fail($sformatf("store behind a write-back answered at W+%0d, expected W+7 (E+5)", response_edge - write_edge));
+  else if (tls_rsp_data !== shadow[pos])
+    fail("store behind a write-back did not return the written row");
+  release_held(0);
+  shader_hold = 1'b0;
+  wait_drain(300);
+
+  // A load waits for a quad in the same way. A store to a free position, accepted
+  // behind it, stays in the pin register until the load writes at E+2, so its row
+  // is on the port at E+7.
+  shader_hold = 1'b1;
+  pos = {5'd7, 5'd10};
+  send_quads_at(cycle + 2, '{make_desc(pos, 4'hf, 10'd1, 24'd2260)});
+  wait_picked(2260, 40);
+  request.store = 1'b0;
+  request.pos = pos;
+  request.data = random_row();
+  tile_q.push_back(request);
+  request.store = 1'b1;
+  request.pos = {5'd8, 5'd10};
+  tile_q.push_back(request);
+  wait_cycles(10);
+  if (tile_q.size() != 0 || stores.size() != 1)
+    fail("load and store behind a quad not both accepted, or the store answered");
+  write_edge = cycle + 2;
+  schedule_wb(beat_of_primitive(2260), write_edge, '1, 1'b0);
+  response_edge = NEVER;
+  while (response_edge == NEVER && cycle < write_edge + 20) begin
+    @(tick_done);
+    if (tls_rsp_valid === 1'b1)
+      response_edge = cycle;
+  end
+  if (response_edge == NEVER)
+    fail("store behind a waiting load not answered");
+  else if (response_edge != write_edge + 9)
+    fail($sformatf("store behind a waiting load answered at W+%0d, expected W+9 (E+7)", response_edge - write_edge));
+  release_held(0);
+  shader_hold = 1'b0;
+  wait_drain(300);
+  request.store = 1'b1;
+  request.pos = pos;
+  tile_q.push_back(request);
+  wait_response(pos, request.data, "store after a load that waited for a quad", 40);
+  wait_drain(300);
 
   // A store to a position of the last beat sent, long after its write-back
   for (int index = 0; index < WAVE_LANES; index++)
