@@ -13,7 +13,7 @@ CLOCK_SKEW_PS := 60
 SLVT_CAP_PCT := 25
 
 .PHONY: final eco check-clock-tree check-clock-tree-bad check-vt-share check-vt-share-bad \
-  check-routed check-routed-bad eco-rounds-bad
+  check-routed check-routed-bad eco-rounds-bad handoff handoff-views
 
 # Final report at each corner, the DEF for sign-off and the merged GDS
 final: route
@@ -90,3 +90,37 @@ eco-rounds-bad:
 	test "$$($(PYTHON) scripts/report_violators.py --section max_slew tests/cases/eco/finish_one_slew_violator.rpt)" = "violators 1"
 	test "$$($(PYTHON) scripts/report_violators.py --section max_slew tests/cases/eco/finish_clean.rpt)" = clean
 	$(PYTHON) scripts/report_violators.py --section max_slew tests/cases/eco/finish_without_checks.rpt; test $$? -eq 2
+
+# Hand-off views of the ECO's layout: GDS, netlist, abstract LEF, and
+# parasitics and a timing view at each corner of the flow, with the SDC of
+# each mode beside them
+HANDOFF_DIR := $(abspath build/handoff)
+HANDOFF_WORK := $(abspath build/backend/handoff)
+HANDOFF_CORNERS := $(shell sed -n 's/^export CORNERS *= *//p' flow/config.mk)
+HANDOFF_MODES := func shift
+# The kit has one set of extraction rules, and it serves both corners
+HANDOFF_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RCX_INDEX := 0
+
+# The timing views take the flow's constraints without the input drivers:
+# a driver on the clock port would be counted into every arc of the view.
+HANDOFF_SDC := $(HANDOFF_WORK)/pixel_packer_views.sdc
+HANDOFF_FLOW = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
+  HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=eco
+
+handoff: eco
+	$(MAKE) --no-print-directory handoff-views
+
+# From the ECO's final results as they stand, without running the ECO again
+handoff-views:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(FLOW_ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/pixel_packer.gds
+	cp $(foreach mode,$(HANDOFF_MODES),constraints/pixel_packer_$(mode).sdc) $(HANDOFF_DIR)/
+	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF_SDC)
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+
