@@ -13,7 +13,7 @@ CLOCK_SKEW_PS := 60
 SLVT_CAP_PCT := 25
 
 .PHONY: final eco check-clock-tree check-clock-tree-bad check-vt-share check-vt-share-bad \
-  check-routed check-routed-bad eco-rounds-bad handoff handoff-views
+  check-routed check-routed-bad eco-rounds-bad handoff handoff-views check-handoff check-handoff-bad
 
 # Final report at each corner, the DEF for sign-off and the merged GDS
 final: route
@@ -110,6 +110,7 @@ HANDOFF_FLOW = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_RCX
 
 handoff: eco
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory check-handoff
 
 # From the ECO's final results as they stand, without running the ECO again
 handoff-views:
@@ -124,3 +125,25 @@ handoff-views:
 	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
 	done
 
+# Every view there, its ports and pins those of the netlist, the supplies on
+# M8 and M9, and each corner's view faster than the one before it
+CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --design pixel_packer $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+  $(addprefix --mode ,$(HANDOFF_MODES)) --supply-layer M8 --supply-layer M9
+
+check-handoff:
+	$(CHECK_HANDOFF) --dir $(HANDOFF_DIR)
+
+# The check must refuse an abstract without one of the pins, a missing
+# corner, and a fast view that holds the slow corner's timing
+HANDOFF_BAD := $(BACKEND_CHECKS)/handoff_bad
+
+check-handoff-bad:
+	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/lef_pin_dropped lef_pin_dropped
+	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/lef_pin_dropped > $(HANDOFF_BAD)/lef_pin_dropped.log
+	grep '^FAIL lef: .* signal pins against .* ports' $(HANDOFF_BAD)/lef_pin_dropped.log
+	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/corner_missing corner_missing
+	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/corner_missing > $(HANDOFF_BAD)/corner_missing.log
+	grep '^FAIL liberty fast: missing' $(HANDOFF_BAD)/corner_missing.log
+	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/fast_as_slow fast_as_slow
+	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/fast_as_slow > $(HANDOFF_BAD)/fast_as_slow.log
+	grep '^FAIL corners: fast .* is not faster than slow' $(HANDOFF_BAD)/fast_as_slow.log
