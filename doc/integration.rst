@@ -10,30 +10,75 @@ behind the figures below is in *Specification*.
 Deliverables
 ------------
 
+The views are those of the layout after the timing ECO, which is the one that
+is signed off. ``make handoff`` runs the ECO and then writes them into
+``build/handoff/``; ``make handoff-views`` writes them again from the ECO's
+results as they stand.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Contents
+     - Made by
    * - GDS
      - routed layout of ``pixel_packer``
+     - ``make handoff``, ``build/handoff/pixel_packer.gds``
    * - LEF
-     - outline, pins, blockages and the supply straps on M8 and M9
+     - outline, pins, every used layer blocked over the outline, and the
+       supply straps on M8 and M9 as the ``VDD`` and ``VSS`` pins
+     - ``make handoff``, ``build/handoff/pixel_packer.lef``
    * - Liberty
      - timing views of the block, one per corner
+     - ``make handoff``, ``build/handoff/pixel_packer_slow.lib`` and
+       ``pixel_packer_fast.lib``
    * - Netlist
-     - routed gate-level netlist with scan stitched
+     - routed gate-level netlist with scan stitched, without fill, decap or
+       tap cells
+     - ``make handoff``, ``build/handoff/pixel_packer.v``
    * - SPEF
      - parasitics of the routed block, one per corner
+     - ``make handoff``, ``build/handoff/pixel_packer_slow.spef`` and
+       ``pixel_packer_fast.spef``
    * - SDC
      - one per mode, ``func`` and ``shift``
+     - ``make handoff``, ``build/handoff/pixel_packer_func.sdc`` and
+       ``pixel_packer_shift.sdc``, copies of ``constraints/``
    * - Floorplan scripts
      - outline, shelves, east zone, pin placement and power grid
+     - ``flow/floorplan_*.tcl``
    * - East-edge pin order
+     - order of the east pins
      - ``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from the
        synthesized netlist's ports (``make pin-order``)
    * - SRAM power assumption
      - 1.5 mW per macro, 48 mW for the 32 macros
+     - this note
+
+``make check-handoff`` holds the views to each other: every view is there,
+the LEF's signal pins, each Liberty's pins and each SPEF's ports are the
+netlist's ports, the supply pins lie on M8 and M9, the GDS has the LEF's
+outline, and the fast view's clock to output is shorter than the slow one's.
+
+A few things to know when using them:
+
+* The register file macros are empty cells in the GDS, because the kit has
+  no layout for them. Chip assembly must merge in their layout.
+* Each corner's timing view is written in a session with only that corner
+  loaded, on that corner's extracted parasitics. With both corners loaded
+  the fast view would take the slow corner's clock to output and hide hold
+  misses at the top.
+* The timing views come from the flow's constraints, which are the ``func``
+  mode's with ``scan_en`` left free and its setup not timed, so they hold the
+  scan paths at the core clock as well. The input drivers are left out, since
+  a driver on the clock port would be counted into every arc. The 5% derates
+  of the block (10% on the register files) are inside the arcs, so the top
+  should not derate the block's arcs again.
+* The kit has one set of extraction rules, so both SPEF files hold the same
+  values.
+* The SDC files source the sign-off command's ``sdc.tcl``, which places
+  each port budget's reference at the mean clock arrival of the block's
+  registers. A top that reads them needs that file, after the clock tree.
 
 The SRAM figure is an estimate, because the SRAMs have no power model. Chip
 power and IR analysis should use the same figure until a model exists.
@@ -107,17 +152,19 @@ the supply per rail is the block's share, counted from its M9 pins. In a
 hierarchy the drops add, so the chip grid's drop down to those pins comes on
 top of it and must be budgeted separately.
 
-Not done yet
-------------
+Status
+------
 
-.. admonition:: Status, updated as work lands
+.. admonition:: Not signed off
 
-   * Sign-off has not passed, and no whole sign-off run has been made.
-   * The first synthesis set L to 4. The netlist is 102,180 cells, over the
-     estimate of 82,000. See the run record *Trial synthesis*.
-   * The block has been placed but not routed. The GDS, LEF, Liberty, SPEF
-     and final netlist have not been produced yet. The east-edge pin order
-     and the floorplan scripts exist.
-   * Placed timing misses 769 ps at the slow corner by 92.3 ps, in the
-     window's match with the tile request. See the run record *Pick loop out
-     of the lane count*.
+   The RTL is frozen at commit f4d9ab5. The block is placed, routed and
+   closed by a scripted timing ECO with no router DRC violation, and the
+   project's own clock, SLVT, scan, four-state and equivalence checks pass.
+   A whole sign-off run (``make signoff``) of commit c2f4cba, in both modes,
+   gave SIGNOFF OPEN: 27 of the sign-off checks passed, and ``electrical``
+   is open on one pin at 0.3589 ns against the 0.32 ns slew limit at SS.
+   The open items are listed in ``signoff/pending``. One of them concerns
+   the shader core: whether a quad at the position of a tile request that
+   is still in the pin register can be picked, which *Interface*, section
+   *Waves and beats*, and *Specification*, section *Ordering*, answer
+   differently.

@@ -84,6 +84,7 @@ supply, macro clock balance and the ECO's timing reference*).
 | `make equivalence` | the synthesized netlist against the RTL |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make final`, `make eco` | clock tree, routing, GDS, and the scripted timing ECO, whose layout is the one handed off |
+| `make handoff` | the ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode) and their check; `make handoff-views` writes them from the ECO's results without running it |
 | `make signoff` | the whole sign-off and the project's own checks (`make own-checks`) |
 | `make routed-images` | pictures of the routed layout |
 | `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
@@ -111,6 +112,7 @@ command.
 | Four-state reset, RTL and synthesized netlist | `make four-state four-state-netlist` | a clock gate without its reset term, a gate held closed |
 | Final netlist equal to the RTL | `make equivalence-final` | (synthesized netlist: `make equivalence-broken`) |
 | Read and write latency of every bank | bench, `test=latency` | mutants |
+| Hand-off views there and consistent with the netlist (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
