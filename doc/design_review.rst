@@ -44,8 +44,8 @@ the lane count*.
        table stores a one-hot slot select per bank. The write still lands at
        edge 3.
      - placed timing at SS, ``test=latency``
-     - run; bench passes, placed setup -33.9 ps at SS, routed setup +16.1 ps at worst in sign-off
-       after the timing ECO (commit ed03ea7)
+     - run; bench passes, placed setup -33.9 ps at SS, routed setup +14.97 ps at worst in sign-off
+       after the timing ECO (commit 034a65d)
    * - DR-3
      - Clock insertion over 380 ps
      - 411 um from the entry to the far corner gives about 390 ps with LVT
@@ -55,8 +55,8 @@ the lane count*.
      - Trunk on M7 with a wide rule, SLVT only for clock buffers and gates,
        swapped in after the tree, 340 ps planned.
      - clock tree insertion and skew script, SLVT share script
-     - run; 368.6 ps and 55.4 ps at SS, 289.4 and 48.9 at TT, 249.5 and
-       47.1 at FF, SLVT 20.9% of cells (commit ed03ea7)
+     - run; 368.6 ps and 55.4 ps at SS, 289.5 and 49.0 at TT, 249.5 and
+       47.1 at FF, SLVT 20.9% of cells (commit 034a65d)
    * - DR-4
      - Tile request could release a quad's in-flight bit
      - A store at an in-flight position clears the bit, and the next quad
@@ -157,8 +157,9 @@ the lane count*.
      - minor
      - Both macro ports are driven from registers 50 um or more away.
      - hold at FF after routing
-     - run; hold +11.65 ps at FF in sign-off after the ECO, which added 2,067 hold buffers
-       (commit ed03ea7)
+     - run; hold +11.65 ps at FF in sign-off after the ECO. Repair added
+       11,088 hold buffers in all, 4,916 up to the tree, 3,752 at global
+       route and 2,420 in the ECO's two rounds (commit 034a65d)
    * - DR-15
      - Cell estimate too low
      - The in-flight lookups and clear matching, about 8,000 to 11,000

@@ -155,16 +155,14 @@ top of it and must be budgeted separately.
 Status
 ------
 
-.. admonition:: Not signed off
+.. admonition:: Signed off
 
-   The RTL is frozen at commit f4d9ab5. The block is placed, routed and
-   closed by a scripted timing ECO with no router DRC violation, and the
-   project's own clock, SLVT, scan, four-state and equivalence checks pass.
-   A whole sign-off run (``make signoff``) of commit c2f4cba, in both modes,
-   gave SIGNOFF OPEN: 27 of the sign-off checks passed, and ``electrical``
-   is open on one pin at 0.3589 ns against the 0.32 ns slew limit at SS.
-   The open items are listed in ``signoff/pending``. One of them concerns
-   the shader core: whether a quad at the position of a tile request that
-   is still in the pin register can be picked, which *Interface*, section
-   *Waves and beats*, and *Specification*, section *Ordering*, answer
-   differently.
+   The RTL is frozen at commit f4d9ab5. A whole sign-off run (``make
+   signoff``) from a clean checkout of commit 034a65d, in both modes, gave
+   SIGNOFF PASS, and the project's own checks passed in the same run (see
+   the run record *Slew drivers in the ECO, and the first SIGNOFF PASS*).
+   The register files' timing, and the block's power and IR drop, are
+   estimates, because the SRAMs have only a typical timing view and no power
+   model. One mutant of the testbench's second draw survives and is
+   equivalent at the ports, as ``signoff/pending`` explains.
+

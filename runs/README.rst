@@ -190,7 +190,17 @@ that decided something is named in the last column.
      - 0
      - 27,015 (59%)
      - *Channel supply*
+   * - Slew drivers sized in the ECO
+     - f4d9ab5 (flow 034a65d)
+     - ECO, GDS, whole sign-off
+     - +3.8 (flow); sign-off +15.0
+     - 0 (flow)
+     - +29.9 SS, +11.8 FF
+     - n/a
+     - 0
+     - 18,794 (sign-off)
+     - *Slew drivers in the ECO*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a whole run
 ends; the file in this folder is that output, from the whole run of commit
-c2f4cba (verdict SIGNOFF OPEN, ``electrical`` open on one pin).
+034a65d (verdict SIGNOFF PASS).

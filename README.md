@@ -10,16 +10,19 @@ configuration and counters. It is one flat level in ASAP7, with `core_clk` at
 
 ![Routed layout after the timing ECO](runs/images/routed.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The design is
-placed, routed and closed by a scripted timing ECO with no router DRC
-violation, and its own clock, SLVT, scan, four-state and equivalence checks
-pass. A whole `make signoff` from a clean checkout of commit c2f4cba, in both modes, gave SIGNOFF OPEN: 27 of the sign-off command's checks passed and `electrical` is open on one pin at 0.3589 ns against the 0.32 ns slew limit, which `signoff/pending` lists; the project's own checks all passed in that run. What is open is listed in `signoff/pending`
-and in the run records (`runs/`).
+**Status: signed off.** The RTL is frozen (see below). A whole `make signoff`
+from a clean checkout of commit 034a65d rebuilt the design from synthesis to
+GDS, ran the sign-off command in both modes and the project's own checks, and
+gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), with every own check passing. Register-file
+timing, power and drop are estimates, because the SRAMs have only a typical
+timing view and no power model. The remaining open item, one equivalent
+mutant, is listed in `signoff/pending`; the run records are in `runs/`.
 
 ## Targets against results
 
 Figures of the layout come from `make signoff` on a clean checkout of commit
-c2f4cba unless the row says otherwise; "flow" marks the flow's own extraction, the rest are the
+034a65d unless the row says otherwise; "flow" marks the flow's own extraction, the rest are the
 sign-off command's or the project's own checks.
 
 | Target | Limit | Result | Run |
@@ -32,18 +35,18 @@ sign-off command's or the project's own checks.
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns | flow, `3_place_timing.rpt` |
-| Setup and hold, routed | 0 ps | setup +13.7 ps, hold +11.65 ps at worst over SS, TT and FF in both modes (flow: setup +4.2 ps at SS, hold +29.9 ps at SS and +11.8 ps at FF) | sign-off command, slack |
+| Setup and hold, routed | 0 ps | setup +14.97 ps, hold +11.65 ps at worst over SS, TT and FF in both modes (flow: setup +3.8 ps at SS, hold +29.9 ps at SS and +11.8 ps at FF) | sign-off command, slack |
 | Router DRC | 0 | 0 after routing and after the ECO | flow, `make check-routed` |
 | Utilization of the outline | 56% at the floorplan | 55.5% at the floorplan, 59% routed | *First full pass*, flow |
-| SLVT share | at most 25% | 20.8% of cells | `make check-vt-share` |
-| Clock insertion, skew | 380 ps, 60 ps at every corner | 369.1 and 55.5 ps at SS, 289.9 and 49.0 at TT, 249.9 and 47.1 at FF | `make check-clock-tree` |
+| SLVT share | at most 25% | 20.9% of cells | `make check-vt-share` |
+| Clock insertion, skew | 380 ps, 60 ps at every corner | 368.6 and 55.4 ps at SS, 289.5 and 49.0 at TT, 249.5 and 47.1 at FF | `make check-clock-tree` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` |
 | Scan shift | every chain shifts | 33 chains, 19,014 flops, longest 590, no mismatch | `make scan-shift-check` |
 | Final netlist against the RTL | equivalent | EQUIVALENT | `make equivalence-final` |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | 1 pin at 0.3589 ns at SS (12 pins at up to 0.4172 ns before the ECO rounds, ed03ea7): **missed** | sign-off command, electrical |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (c2f4cba left one pin at 0.3589 ns, see *Slew drivers in the ECO*) | sign-off command, electrical |
 | Static IR drop per rail | 3% | 1.83% (VDD, 12.8 mV), 2.54% (VSS, 17.8 mV, at a register file; macro power from its Liberty, an estimate) | sign-off command, ir |
 | DRC | no class beyond a stock block's | no judged marker in 100 of 496 windows (258 rules) | sign-off command, drc |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, `electrical` open (27 passed); ed03ea7 gave SIGNOFF FAIL on `electrical` | `make signoff` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (c2f4cba gave SIGNOFF OPEN and ed03ea7 SIGNOFF FAIL, both on `electrical`) | `make signoff` |
 
 ## RTL freeze
 
