@@ -119,3 +119,30 @@ command.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
+
+## What is not checked
+
+These gaps stand with the sign-off above and are not covered by any run:
+
+- The register files are empty cells in the GDS, since the kit has no layout
+  for them, and have only a typical timing view (derated by 10%) and no power
+  model. Their timing, the block's power and the IR drop are estimates.
+- The sign-off command's DRC deck ran on 100 of the die's 496 windows.
+- Its equivalence check of the final netlist rests on 20,000 random cycles for
+  5 of 63,219 compare points (`u_config_regs.core_read_data`), so it is not a
+  full proof there. The project's own proof (`make equivalence-final`) holds
+  `scan_en` at 0 and leaves the scan outputs out.
+- One set of RC rules serves the slow and the fast corner, so the two SPEF
+  views carry the same values.
+- The testbench checks the held tile request's pick exclusion and the start
+  edges of a request behind an in-flight quad exactly only in directed cases
+  (`test=tile`). Random traffic is checked by the rules alone. A load's SRAM
+  write is not visible at the ports, and its edge is checked only through a
+  store queued behind it in the waiting case, not when the position is free.
+- The Murphi models have no pin register stage for tile requests.
+- Mutant 105 of the second mutant draw survives. It is equivalent at the
+  ports, as `signoff/pending` explains.
+- The hand-off Liberty leaves out the crossing bounds (exceptions with `-to`),
+  and reads hold at some input ports 4 to 6 ps short because it is written
+  without input drivers. The hand-off SDC files source the sign-off command's
+  SDC helper.
