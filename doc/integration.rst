@@ -161,6 +161,7 @@ Status
    signoff``) from a clean checkout of commit 034a65d, in both modes, gave
    SIGNOFF PASS, and the project's own checks passed in the same run (see
    the run record *Slew drivers in the ECO, and the first SIGNOFF PASS*).
+   A second whole run, of commit 2f1d8e4, passed with the same figures.
    The register files' timing, and the block's power and IR drop, are
    estimates, because the SRAMs have only a typical timing view and no power
    model. One mutant of the testbench's second draw survives and is

@@ -90,6 +90,11 @@ What this run does not cover: the sign-off command's ``drc`` ran its deck on
 GDS and have typical-only timing, and power and drop rest on the
 specification's 1.5 mW a macro and the register file's Liberty, so both are
 estimates. The sign-off command's tests of the testbench, coverage and
-mutants in this run are those of 034a65d. The later tests of the tile request
-edges (commits 366aa75 to 5403fcb) ran in CI and in the sign-off command's
-``--only lock,design,bench,mutants``, not in this whole run.
+mutants in this run are those of 034a65d.
+
+A second whole run, from a clean checkout of commit 2f1d8e4, which adds the
+tests of the tile request edges (commits 366aa75 to 5403fcb) and the hand-off
+views, gave SIGNOFF PASS in 2 h 20 min with the same layout figures (its
+``--record`` output equals the one of 034a65d), 30 of 30 and 20 of 20
+mutants, 728 of 728 lines and 189 of 189 branches covered, and every own
+check passing.

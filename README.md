@@ -14,7 +14,9 @@ configuration and counters. It is one flat level in ASAP7, with `core_clk` at
 from a clean checkout of commit 034a65d rebuilt the design from synthesis to
 GDS, ran the sign-off command in both modes and the project's own checks, and
 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), with every own check passing. Register-file
+and record not applicable), with every own check passing. A second whole
+run, of commit 2f1d8e4 with the new tile-request tests and the hand-off
+views, gave SIGNOFF PASS with the same figures. Register-file
 timing, power and drop are estimates, because the SRAMs have only a typical
 timing view and no power model. The remaining open item, one equivalent
 mutant, is listed in `signoff/pending`; the run records are in `runs/`.
