@@ -22,8 +22,11 @@ export ADDITIONAL_LEFS = $(MACRO_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: die and core from the netlist's area (scripts/floorplan_size.py)
-include $(FLOORPLAN_SIZE)
+# Floorplan: the outline frozen with the RTL, in um
+# scripts/floorplan_size.py derived it from the frozen netlist at 56%
+# utilization, and now reports what the current netlist gives in it.
+export DIE_AREA = 0 0 152.982 306.180
+export CORE_AREA = 1.080 1.080 151.902 305.100
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)vt_limits.tcl
 export FOOTPRINT_TCL = $(LAYOUT_DIR)floorplan_footprint.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)floorplan_post.tcl

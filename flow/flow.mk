@@ -18,7 +18,7 @@ FLOW_NETLIST ?= $(abspath build/synth/pixel_packer.v)
 $(abspath build/synth/pixel_packer.v): build/synth/pixel_packer.v ;
 FLOW_SOURCE_SDC ?= $(abspath constraints/pixel_packer_func.sdc)
 FLOW_SDC := $(FLOW_WORK)/pixel_packer_flow.sdc
-FLOORPLAN_SIZE := $(FLOW_WORK)/floorplan_size.mk
+FLOORPLAN_SIZE := $(FLOW_WORK)/floorplan_size.txt
 
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -27,7 +27,7 @@ LAYOUT_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 
 STOCK_FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(LAYOUT_THREADS) \
-  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOORPLAN_SIZE=$(FLOORPLAN_SIZE) \
+  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   $(LAYOUT_TOOL_VARIABLES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -47,13 +47,13 @@ $(shell mkdir -p $(FLOW_WORK); grep -v 'set_case_analysis.*scan_en' $(FLOW_SOURC
   echo 'set_false_path -setup -from [get_ports scan_en]' >> $(FLOW_SDC).new; \
   cmp -s $(FLOW_SDC).new $(FLOW_SDC) && rm $(FLOW_SDC).new || mv $(FLOW_SDC).new $(FLOW_SDC))
 
-$(FLOORPLAN_SIZE): $(FLOW_NETLIST) scripts/floorplan_size.py
+$(FLOORPLAN_SIZE): $(FLOW_NETLIST) scripts/floorplan_size.py flow/config.mk
 	mkdir -p $(FLOW_WORK)
 	$(PYTHON) scripts/floorplan_size.py --netlist $< $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) \
-	  --mk $@ --report $(FLOW_WORK)/floorplan_size.txt
+	  --config flow/config.mk --report $@
 
-# A new netlist, constraint or size starts the layout afresh
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SIZE)
+# A new netlist or constraint starts the layout afresh
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	rm -rf $(foreach dir,results logs reports objects,$(FLOW_WORK)/$(dir)/asap7/pixel_packer)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -84,7 +84,7 @@ $(foreach stage,floorplan place cts route final,$(shell mkdir -p $(STAGE_STAMPS)
 pin-order: $(FLOW_NETLIST)
 	$(PYTHON) scripts/pin_order.py $< -o flow/pin_order.txt
 
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_SIZE)
 	$(STOCK_FLOW) floorplan
 
 place: floorplan
@@ -127,6 +127,9 @@ check-place:
 # The check must refuse a floorplan that breaks its rules
 check-floorplan-bad:
 	! $(CHECK_FLOORPLAN) --stage floorplan --def tests/cases/floorplan_bad.def
+	$(PYTHON) tests/cases/widen_die.py $(FLOW_RESULTS)/2_floorplan.def $(FLOW_WORK)/floorplan_wide.def
+	! $(CHECK_FLOORPLAN) --stage floorplan --def $(FLOW_WORK)/floorplan_wide.def > $(FLOW_WORK)/floorplan_wide.txt
+	grep '^FAIL  frozen outline' $(FLOW_WORK)/floorplan_wide.txt
 
 flow-clean:
 	rm -rf $(foreach dir,results logs reports objects,$(FLOW_WORK)/$(dir)/asap7/pixel_packer) $(FLOW_IMAGES)

@@ -66,6 +66,28 @@ def check_outline(design, report):
                   f"die {width:.3f} x {height:.3f} um, height {ratio:.3f} x width (2:1, east and west long)")
 
 
+def check_frozen_outline(design, settings, limits, report):
+    try:
+        die = [float(value) for value in settings["DIE_AREA"].split()]
+        core = [float(value) for value in settings["CORE_AREA"].split()]
+    except (KeyError, ValueError):
+        report.result(False, "frozen outline", "the layout settings give no DIE_AREA and CORE_AREA in um")
+        return
+    bounds = [goal.get("max") for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(die) != 4 or len(core) != 4 or not bounds:
+        report.result(False, "frozen outline", "DIE_AREA, CORE_AREA or the die_area_um2 goal is malformed or missing")
+        return
+    placed_core = core_box(design)
+    die_equal = all(abs(placed - frozen) <= 0.001 for placed, frozen in zip(design.die, die))
+    core_equal = placed_core is not None and all(abs(placed - frozen) <= 0.001
+                                                 for placed, frozen in zip(placed_core, core))
+    area = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+    detail = (f"die ({' '.join(f'{value:.3f}' for value in design.die)}), frozen ({' '.join(f'{v:.3f}' for v in die)}); "
+              f"rows span ({' '.join(f'{value:.3f}' for value in placed_core) if placed_core else 'none'}), "
+              f"frozen core ({' '.join(f'{v:.3f}' for v in core)}); area {area:.2f} um2, limit {bounds[0]}")
+    report.result(die_equal and core_equal and area <= bounds[0], "frozen outline", detail)
+
+
 def core_box(design):
     if not design.rows:
         return None
@@ -423,6 +445,7 @@ def main():
     print(f"{args.def_file}, {args.stage}")
     report = Report()
     check_outline(design, report)
+    check_frozen_outline(design, settings, limits, report)
     check_utilization(design, masters, args.stage, args.utilization, args.tolerance, report)
     shelf_macros = shelves(design, masters, report)
     check_macros(design, masters, shelf_macros, report)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die and core size of pixel_packer from the synthesized netlist."""
+"""Die and core size of pixel_packer derived from the synthesized netlist, and the utilization of the frozen outline."""
 
 import argparse
 import math
@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_data import is_tap, netlist_masters, read_lef_masters, scan_twin  # noqa: E402
+from layout_data import is_tap, netlist_masters, read_lef_masters, read_make_settings, scan_twin  # noqa: E402
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--aspect", type=float, default=2.0, help="core height over width")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core, um")
     parser.add_argument("--tap", default="TAPCELL_ASAP7_75t_R")
-    parser.add_argument("--mk", required=True, help="make include with DIE_AREA and CORE_AREA")
+    parser.add_argument("--config", required=True, help="layout settings with the frozen DIE_AREA and CORE_AREA")
     parser.add_argument("--report", required=True, help="derivation, as text")
     args = parser.parse_args()
 
@@ -82,11 +82,18 @@ def main():
     total = cell_area + scan_area + tap_area + macro_area
     utilization = total / (core_width * core_height)
 
-    with open(args.mk, "w") as mk:
-        mk.write(f"# From {args.netlist} by scripts/floorplan_size.py\n")
-        mk.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
-        mk.write(f"export CORE_AREA = {margin_x:.3f} {margin_y:.3f} "
-                 f"{margin_x + core_width:.3f} {margin_y + core_height:.3f}\n")
+    # Frozen outline of the layout settings
+    settings = read_make_settings(args.config)
+    try:
+        die = [float(value) for value in settings["DIE_AREA"].split()]
+        core = [float(value) for value in settings["CORE_AREA"].split()]
+    except (KeyError, ValueError):
+        sys.exit(f"floorplan_size: {args.config} gives no DIE_AREA and CORE_AREA in um")
+    if len(die) != 4 or len(core) != 4:
+        sys.exit(f"floorplan_size: DIE_AREA and CORE_AREA in {args.config} need four numbers each")
+    frozen_die = (die[2] - die[0], die[3] - die[1])
+    frozen_core = (core[2] - core[0], core[3] - core[1])
+    frozen_utilization = total / (frozen_core[0] * frozen_core[1])
 
     lines = [
         f"Netlist: {args.netlist}",
@@ -106,6 +113,11 @@ def main():
         f"Die, with {margin_x:.3f} um and {margin_y:.3f} um margins: {die_width:.3f} x {die_height:.3f} um "
         f"(height {die_height / die_width:.3f} x width)",
         f"Utilization of the snapped core: {utilization:.1%}",
+        "",
+        f"Frozen outline ({args.config}): die {frozen_die[0]:.3f} x {frozen_die[1]:.3f} um "
+        f"({frozen_die[0] * frozen_die[1]:.2f} um2), core {frozen_core[0]:.3f} x {frozen_core[1]:.3f} um",
+        f"Utilization of the frozen core: {total:.1f} / {frozen_core[0] * frozen_core[1]:.1f} = "
+        f"{frozen_utilization:.1%}",
     ]
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -98,3 +98,9 @@ min = 750
 figure = "bench_beat_quads"
 min = 4
 max = 8
+
+# Outline fixed at RTL freeze: the 2:1 die of 152.982 x 306.180 um
+# (46,840.029 um2), which gives 56% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 46840.03
