@@ -1,6 +1,7 @@
 -- Pick pipeline, in-flight map and tile port, one rule firing per core clock edge
 
 -- Sizes. Both positions are in one bank, so a beat carries one quad.
+-- REQUESTS is the number of tile requests accepted before the block drains.
 const
   POSITIONS : 2;
   STATES : 2;
@@ -8,7 +9,8 @@ const
   WINDOW : 3;
   LANES : 2;
   SHADER_BEATS : 2;
-  VERSIONS : QUADS + 1;
+  REQUESTS : 1;
+  VERSIONS : QUADS + REQUESTS;
 
 -- The liveness properties at the end take minutes, so they are checked only
 -- with CHECK_LIVENESS at 1. The deadlock check covers the same ground, because the
@@ -24,6 +26,10 @@ const
 --   5  the held tile request does not keep its position out of the pick
 --   6  no wave close when the window holds quads but none is eligible
 --   7  a tile start does not block waiting entries at its position
+--   8  the lookups made at a granting edge use the held register's position,
+--      not that of the request moving in from the pin register
+--   9  tls_req_ready drops only in the cycle after an accepting edge, not
+--      while the pin register holds a request
 const
   FAULT : 0;
 
@@ -37,8 +43,10 @@ type
   lanes_t : 0..LANES;
   beats_t : 0..SHADER_BEATS;
   arrival_t : 0..POSITIONS * STATES;
-  -- 0 none, 1 load, 2 store, always at position 0: the positions are symmetric
-  tile_input_t : 0..2;
+  requests_t : 0..REQUESTS;
+  -- 0 none, then a load and a store at each position in turn. The first
+  -- request of a tile is at position 0, because the positions are symmetric.
+  tile_input_t : 0..2 * POSITIONS;
 
   -- pin: west pin register, map lookup in this cycle
   -- beat: beat register, the SRAM read is at the next edge
@@ -46,7 +54,9 @@ type
   -- port: write-back port register
   -- crossbar: crossbar input register, the SRAM write and clear are at the next edge
   quad_phase_t : enum { absent, pin, window, beat, shader, port, crossbar, retired };
-  tile_phase_t : enum { tile_absent, tile_held, tile_started, tile_done };
+  -- held: hold_valid, waiting for its position
+  -- started: the access, waiting for its bank port
+  tile_phase_t : enum { tile_absent, tile_held, tile_started };
 
   quad_record : record
     phase : quad_phase_t;
@@ -63,17 +73,33 @@ var
   inflight : array[position_t] of boolean;
   version : array[position_t] of version_t;
   landed : array[position_t] of count_t;
-  loads_started : array[position_t] of 0..1;
+  loads_started : array[position_t] of requests_t;
   wave_open : boolean;
   wave_state : state_t;
   wave_lanes : lanes_t;
   credits : beats_t;
   open_beats : beats_t;
   closed_beats : beats_t;
+
+  -- Tile port pin register
+  tile_ready : boolean;
+  request_valid : boolean;
+  request_store : boolean;
+  request_position : position_t;
+
+  -- Held register
   tile_phase : tile_phase_t;
   tile_store : boolean;
   tile_position : position_t;
   tile_expected : version_t;
+
+  -- Lookups for the held position, made a cycle ahead
+  hold_owned : boolean;
+  hold_block_valid : boolean;
+  hold_block_position : position_t;
+
+  tiles_accepted : requests_t;
+  tiles_finished : requests_t;
 
 -- Window and pipeline
 function in_phase(q : quad_t; phase : quad_phase_t; p : position_t) : boolean;
@@ -104,7 +130,7 @@ begin
       return false;
     end;
   end;
-  if FAULT != 5 & tile_phase = tile_held & tile_position = quad[q].position then
+  if FAULT != 5 & hold_block_valid & hold_block_position = quad[q].position then
     return false;
   end;
   return true;
@@ -170,13 +196,17 @@ function inputs_valid(arrival : arrival_t; writeback : quad_or_none_t;
                       credit_return : boolean; tile_input : tile_input_t;
                       timeout : boolean) : boolean;
 begin
-  if arrival != 0 then
-    if next_arrival() = QUADS then
+  -- Cheapest checks first, as the guard is evaluated for every input combination
+  if tile_input != 0 then
+    if !tile_ready | tiles_accepted = REQUESTS then
       return false;
     end;
-    if count_phase(window) + count_phase(pin) >= WINDOW then
+    if tiles_accepted = 0 & (tile_input - 1) / 2 != 0 then
       return false;
     end;
+  end;
+  if credit_return & closed_beats = 0 then
+    return false;
   end;
   if writeback != QUADS then
     if quad[writeback].phase != shader then
@@ -186,16 +216,18 @@ begin
       return false;
     end;
   end;
-  if credit_return & closed_beats = 0 then
-    return false;
-  end;
-  if tile_input != 0 & tile_phase != tile_absent then
-    return false;
-  end;
   -- A timeout close stands for any TIMEOUT of 1 or more. With quads in the
   -- window the wave always takes a quad or closes by its own rules first.
   if timeout & (!wave_open | count_phase(window) != 0 | credits = 0) then
     return false;
+  end;
+  if arrival != 0 then
+    if next_arrival() = QUADS then
+      return false;
+    end;
+    if count_phase(window) + count_phase(pin) >= WINDOW then
+      return false;
+    end;
   end;
   return true;
 end;
@@ -212,6 +244,10 @@ var
   opening : boolean;
   tile_start : boolean;
   tile_done_now : boolean;
+  hold_in_flight : boolean;
+  hold_load : boolean;
+  hold_next_valid : boolean;
+  hold_next_position : position_t;
   lookup : array[position_t] of boolean;
   freed : array[position_t] of boolean;
   taken : array[position_t] of boolean;
@@ -255,20 +291,40 @@ begin
     end;
   end;
 
-  -- Tile request start and access
+  -- Tile request start and access. The beat register's position counts as
+  -- in flight here, because the registered lookup missed the pick.
   tile_start := false;
   if tile_phase = tile_held then
-    if FAULT = 4 | !inflight[tile_position] then
+    hold_in_flight := hold_owned;
+    for q : quad_t do
+      if in_phase(q, beat, tile_position) then
+        hold_in_flight := true;
+      end;
+    end;
+    if FAULT = 4 | !hold_in_flight then
       tile_start := true;
     end;
   end;
   tile_done_now := tile_access_now();
+
+  -- Move from the pin register, and the position held after this edge
+  hold_load := request_valid & (tile_phase = tile_absent | tile_done_now);
+  hold_next_valid := hold_load | (tile_phase = tile_held & !tile_start);
+  undefine hold_next_position;
+  if hold_next_valid then
+    if tile_phase = tile_held | (FAULT = 8 & tile_phase = tile_started) then
+      hold_next_position := tile_position;
+    else
+      hold_next_position := request_position;
+    end;
+  end;
 
   -- Map set and clear at this edge
   for position : position_t do
     lookup[position] := inflight[position];
     freed[position] := false;
     taken[position] := false;
+    taken_entry[position] := false;
   end;
   for q : quad_t do
     if quad[q].phase = crossbar then
@@ -279,19 +335,20 @@ begin
     freed[tile_position] := true;
   end;
   if picked != QUADS then
-    taken[quad[picked].position] := true;
+    p := quad[picked].position;
+    taken[p] := FAULT != 1;
+    taken_entry[p] := FAULT != 2;
   end;
+
+  -- Waiting entries see a start through their registered match with the held
+  -- position, entering entries through the map lookup
   if tile_start then
-    taken[tile_position] := true;
-  end;
-  for position : position_t do
-    taken_entry[position] := taken[position] & FAULT != 2;
-  end;
-  if picked != QUADS & FAULT = 1 then
-    taken[quad[picked].position] := false;
-  end;
-  if tile_start & FAULT = 7 then
-    taken[tile_position] := false;
+    if FAULT != 7 then
+      taken[hold_block_position] := true;
+    end;
+    if FAULT != 2 then
+      taken_entry[tile_position] := true;
+    end;
   end;
 
   -- SRAM read of the beat register, read before any write of this edge
@@ -333,7 +390,8 @@ begin
       version[p] := version[p] + 1;
     end;
     inflight[p] := false;
-    tile_phase := tile_done;
+    tile_phase := tile_absent;
+    tiles_finished := tiles_finished + 1;
     undefine tile_store;
     undefine tile_position;
     undefine tile_expected;
@@ -378,7 +436,7 @@ begin
     tile_phase := tile_started;
     tile_expected := version[p];
     if !tile_store then
-      loads_started[p] := 1;
+      loads_started[p] := loads_started[p] + 1;
     end;
   end;
 
@@ -410,11 +468,38 @@ begin
     end;
   end;
 
-  -- Tile request register
-  if tile_input != 0 then
+  -- Held register and its lookups
+  if hold_load then
     tile_phase := tile_held;
-    tile_store := tile_input = 2;
-    tile_position := 0;
+    tile_store := request_store;
+    tile_position := request_position;
+  end;
+  if hold_next_valid then
+    p := hold_next_position;
+    hold_owned := lookup[p] & !freed[p];
+    hold_block_valid := true;
+    hold_block_position := p;
+  else
+    undefine hold_owned;
+    hold_block_valid := false;
+    undefine hold_block_position;
+  end;
+
+  -- Pin register and ready
+  if tile_input != 0 then
+    request_valid := true;
+    request_store := (tile_input - 1) % 2 = 1;
+    request_position := (tile_input - 1) / 2;
+    tiles_accepted := tiles_accepted + 1;
+  elsif hold_load then
+    request_valid := false;
+    undefine request_store;
+    undefine request_position;
+  end;
+  if FAULT = 9 then
+    tile_ready := tile_input = 0;
+  else
+    tile_ready := !request_valid;
   end;
 
   -- Waves, credits and the shader buffer
@@ -471,10 +556,19 @@ begin
   credits := SHADER_BEATS;
   open_beats := 0;
   closed_beats := 0;
+  tile_ready := true;
+  request_valid := false;
+  undefine request_store;
+  undefine request_position;
   tile_phase := tile_absent;
   undefine tile_store;
   undefine tile_position;
   undefine tile_expected;
+  undefine hold_owned;
+  hold_block_valid := false;
+  undefine hold_block_position;
+  tiles_accepted := 0;
+  tiles_finished := 0;
 end;
 
 startstate "reset"
@@ -496,7 +590,7 @@ function drained() : boolean;
 begin
   return (forall q : quad_t do quad[q].phase = retired end)
        & !wave_open & credits = SHADER_BEATS
-       & tile_phase != tile_held & tile_phase != tile_started;
+       & !request_valid & tile_phase = tile_absent;
 end;
 
 -- The block drains and the next tile begins, so that a state with no way
@@ -519,6 +613,10 @@ ruleset p : position_t do
     inflight[p] = (owners(p) = 1);
 end;
 
+invariant "every accepted tile request is carried out"
+  tiles_accepted = tiles_finished + (request_valid ? 1 : 0)
+                   + (tile_phase = tile_absent ? 0 : 1);
+
 ruleset q : quad_t do
   liveness "every quad is read and written back"
     CHECK_LIVENESS = 0 | quad[q].phase = retired;
@@ -533,4 +631,4 @@ liveness "an open wave closes"
   CHECK_LIVENESS = 0 | !wave_open;
 
 liveness "a tile request completes"
-  CHECK_LIVENESS = 0 | tile_phase != tile_held & tile_phase != tile_started;
+  CHECK_LIVENESS = 0 | !request_valid & tile_phase = tile_absent;
