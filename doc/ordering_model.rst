@@ -35,6 +35,10 @@ Properties
      - Assertion at the SRAM write of a write-back: the write-backs landed at
        that position equal the quad's rank, and the row has not changed since
        the read.
+   * - Every accepted tile request is carried out (pipeline model)
+     - Invariant: the requests accepted since the block last drained equal
+       those in the pin register, in the held register and done, so a request
+       overwritten in the pin register is an error.
    * - Progress
      - Deadlock check (Rumur's stuttering mode): a state in which every enabled
        step leaves the state unchanged is an error. When every quad is written
@@ -75,9 +79,19 @@ Pipeline model
 
 ``pick_pipeline.m`` takes one step per ``core_clk`` edge. The inputs of a cycle
 are chosen freely: a quad at the west pins (position and one of two shader
-states), a write-back from the shader, a credit returned, a tile request and a
-timeout. It holds four quads, two positions in one bank, a window of three
-entries, waves of at most two lanes and a shader buffer of two beats.
+states), a write-back from the shader, a credit returned, a tile request (load
+or store, at either position) and a timeout. It holds four quads, two positions
+in one bank, a window of three entries, waves of at most two lanes, a shader
+buffer of two beats and one tile request before the block drains. The first
+request is at position 0, because the positions are symmetric.
+
+Requests that meet in the tile port are checked at a second size, the request
+size, with two quads and three tile requests. It is the smallest at which a
+held request meets window quads at its position while a second request waits
+in the pin register and a third is offered. Two requests with four quads have
+1,944,734 states (see `Results`_), over five times as many as one request, so
+their liveness run and three requests with four quads would not fit in the
+five minutes a run is given.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +120,29 @@ entries, waves of at most two lanes and a shader buffer of two beats.
    * - Write-back
      - Port register at the accepting edge, crossbar register at the next, SRAM
        write and clear at the one after.
-   * - Tile request register
-     - Held, then started in a cycle in which its position is clear. A load
-       writes in a later cycle in which no write-back is in the crossbar
-       register. A store reads in a later cycle in which the beat register is
-       empty. The position clears at that write or read edge.
+   * - Tile pin register
+     - One request, accepted at an edge at which ``tls_req_ready`` is high.
+       ``tls_req_ready`` is a register, high in a cycle only if the pin
+       register is empty in it. A request here keeps nothing out of the pick.
+   * - Held register
+     - Loads from the pin register at an edge at which it is empty or its
+       access is granted. The map bit of the position held after the coming
+       edge, with that edge's clears applied, is looked up a cycle ahead and
+       registered, and so is the match that keeps window entries at that
+       position out of the pick. The request starts in a cycle in which the
+       registered bit is clear and the beat register holds no quad at its
+       position.
+   * - Tile access
+     - A load writes in a later cycle in which no write-back is in the
+       crossbar register. A store reads in a later cycle in which the beat
+       register is empty. The position clears at that write or read edge, and
+       a request waiting in the pin register moves in at the same edge.
+
+With these stages a request accepted at edge A whose position is clear takes
+it at A+2 and, with its bank port free, accesses the SRAM at A+3. A request
+behind a quad whose write-back writes the SRAM at edge E takes the position at
+E+1 and accesses at E+2. These are the edges of *Interface*, "Tile load/store
+port (north)".
 
 The blocked flag follows the specification's rules:
 
@@ -119,12 +151,15 @@ The blocked flag follows the specification's rules:
   its position at that edge.
 * A waiting entry is blocked when a pick or tile start takes its position, and
   unblocked when a clear for its position lands. A set at an edge wins over a
-  clear at the same edge.
+  clear at the same edge. A waiting entry sees a tile start through its
+  registered match with the held position, an entering entry through its map
+  lookup.
 
 Results
 -------
 
-Figures from ``make model`` (four threads, Rumur 2025.02.02):
+Figures from ``MODEL_THREADS=2 make model`` at commit 9e86cd8 (two threads,
+Rumur 2025.02.02, on a machine shared with other jobs):
 
 .. list-table::
    :header-rows: 1
@@ -137,29 +172,46 @@ Figures from ``make model`` (four threads, Rumur 2025.02.02):
    * - Message model
      - 6,115
      - 19,408
-     - 1 s
+     - 0 s
      - No error
    * - Pipeline model, deadlock check
-     - 264,333
-     - 1,454,486
-     - 22 s
+     - 358,331
+     - 1,839,812
+     - 39 s
      - No error
    * - Pipeline model with liveness (``CHECK_LIVENESS=1``)
-     - 264,333
-     - 1,454,486
-     - 201 s
+     - 358,331
+     - 1,839,812
+     - 222 s
+     - No error
+   * - Pipeline model at the request size, deadlock check
+     - 127,106
+     - 577,157
+     - 8 s
+     - No error
+   * - Pipeline model at the request size with liveness
+     - 127,106
+     - 577,157
+     - 37 s
      - No error
 
-The liveness run spends most of its time proving the liveness properties
-after the states are explored. The whole target, with the eleven runs below,
-took 4 min 53 s.
+The liveness runs spend most of their time proving the liveness properties
+after the states are explored. The whole target, with the fourteen runs below,
+took 5 min 58 s. Before the pin register was added the pipeline model had
+264,333 states (33 s, and 172 s with liveness, on two threads).
+
+Two requests with four quads were checked once, outside ``make model``, by
+``MODEL_THREADS=1 MODEL_TIME_LIMIT=900 model/murphi/run_model.sh
+model/murphi/pick_pipeline.m OUTDIR pass REQUESTS=2`` at commit 9e86cd8. The
+deadlock check found no error in 1,944,734 states and 11,707,490 rules fired,
+and took 462 s on one thread.
 
 Counterexamples
 ---------------
 
 Each switch below takes one rule out. ``make model`` requires a counterexample
-from each, and the traces are the shortest, since Rumur searches breadth
-first.
+from each. Rumur searches breadth first, so the traces are short, though
+with two threads not always the shortest.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +247,9 @@ first.
    * - Pipeline ``FAULT=2``
      - Block an entry written on the edge of a pick or tile start at its
        position
-     - A quad entering on the edge at which a tile load starts at its position
-       is picked while the load holds the position
+     - A quad entering on the edge at which an older quad at its position is
+       picked is picked in the next cycle, while the older one holds the
+       position
      - A quad entering the window on the edge at which an older quad at its
        position is picked, and on the edge a tile request at its position
        starts
@@ -212,7 +265,9 @@ first.
      - As for the message model
    * - Pipeline ``FAULT=5``
      - Held tile request keeps its position out of the pick
-     - Pick and tile start of one position in the same cycle
+     - Pick and tile start of one position in the same cycle. The store is
+       accepted at the edge at which the quad reaches the west pin register,
+       and both move on at the next edge.
      - Tile request accepted in the cycle before the oldest eligible quad at
        its position is picked
    * - Pipeline ``FAULT=6``
@@ -225,12 +280,48 @@ first.
      - Pick of a position that a started tile load holds
      - A blocked quad and a store at one position, both waiting for an
        in-flight write-back
+   * - Pipeline ``FAULT=8`` (request size)
+     - The lookups made at a granting edge are for the arriving request's
+       position, not the held register's
+     - A load at position 0 is granted at the edge at which a load at position
+       1 moves in from the pin register. The registered bit and pick exclusion
+       are made for position 0, so in the next cycle a window quad at position
+       1 is picked and the second load starts at position 1 as well
+     - None reproduces the trace. "Requests and quads in the window at one
+       position" has the move at a granting edge with quads waiting, and with
+       the fault in the RTL it stops on the window's check
+       ``hold_match_current`` (see below)
+   * - Pipeline ``FAULT=9`` (request size)
+     - ``tls_req_ready`` stays low while the pin register holds a request
+     - A load waits held behind a picked quad, a second load waits in the pin
+       register, ``tls_req_ready`` is high again from the edge after that
+       accept, and a third load accepted at the next edge overwrites the
+       second
+     - None reproduces the trace, which needs a third request offered while
+       the second waits in the pin register. The RTL's check
+       ``ready_when_empty`` fails as soon as ``tls_req_ready`` is high with the
+       pin register full (see below)
    * - Pipeline ``SHADER_BEATS=1``
      - Shader buffer as deep as the longest open wave
      - Deadlock: the open wave's closing beat has no credit, because the shader
        returns credits only for closed waves
      - A shader that returns credits only after a wave's last beat, with one
        credit fewer than the beats of a wave
+
+Faults 8 and 9 were also put, one at a time, into a copy of the RTL of commit
+9e86cd8 (outside the repository), and the testbench was run with
+``+test=tile``, seed 1. Fault 8, ``hold_next_position`` chosen by
+``hold_valid | access_valid``, stopped at 3,442 ns on ``hold_match_current``.
+That check can fail only where a request moves in at a granting edge while
+quads wait in the window, and the first such case in the test is "Requests and
+quads in the window at one position". Fault 9, ``tls_req_ready``
+loaded from ``~request_accept`` in place of ``~request_valid_next``, stopped at
+354 ns on ``ready_when_empty``. So both faults are caught by the RTL's own
+checks, but neither trace is reproduced by a case. The fault 8 case holds the
+credits, so the pick and start in one cycle of the model's trace do not happen
+there. A case that shows them sends a request to a free position and, back to
+back, a request to a second position at which a quad waits in the window with
+a credit free. The quad must be picked only after the second request's access.
 
 The last run shows a condition on the shader. A wave can be 16 beats of one
 quad (15 and an empty closing beat when it closes early), and the packer needs a
@@ -257,9 +348,11 @@ What the models leave out
   own rules, so this covers every ``TIMEOUT`` of 1 or more except a timeout
   close while eligible quads of the wave's state wait for a credit, which only
   closes a wave earlier.
-* One tile request, at position 0 in the pipeline model (the two positions are
-  symmetric). Request order, response order and back-to-back requests are not
-  covered.
+* One tile request at the full size of the pipeline model, and three with two
+  quads. Two requests with four quads were checked once outside ``make model``
+  (see `Results`_). The response queue, store responses and the store limit
+  on ``tls_req_ready`` (low while four stores are open) are left out, because
+  three requests never reach that limit. Response order is not covered.
 * The liveness checked is reachability. A tile access waits for a cycle in
   which its bank's port is free of beats or write-backs, and under continuous
   traffic in that bank no bound on that wait is shown.
@@ -269,12 +362,15 @@ What the models leave out
 Decisions in the models
 -----------------------
 
-* The held tile request is one that is accepted and not yet started. The
-  models have no north pin register, so a request is held from its accepting
-  edge. In the design it is held from the edge at which it leaves the pin
-  register, and it keeps nothing out of the pick before then. Its position is
-  kept out of the pick in every cycle it is held, including its start cycle.
-  From the start edge the blocked flags keep entries at that position out.
+* The held tile request is one that has left the north pin register and not
+  yet started. In the pipeline model, as in the design, it is held from the
+  edge at which it leaves the pin register and keeps nothing out of the pick
+  before then. Its position is kept out of the pick in every cycle it is held,
+  including its start cycle. From the start edge the blocked flags keep
+  entries at that position out. The message model has no pin register. Its
+  acceptance step stands for the move into the held register, which can come
+  at any time after the accepting edge, so the pin register adds no order to
+  it.
 * A tile store gives its position back at the edge at which the SRAM reads the
   row, and a tile load at the edge at which it writes. Both are clears, which
   unblock entries like a write-back's clear.

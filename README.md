@@ -141,7 +141,13 @@ These gaps stand with the sign-off above and are not covered by any run:
   (`test=tile`). Random traffic is checked by the rules alone. A load's SRAM
   write is not visible at the ports, and its edge is checked only through a
   store queued behind it in the waiting case, not when the position is free.
-- The Murphi models have no pin register stage for tile requests.
+- The pipeline Murphi model has the tile port's pin register stage, but
+  `make model` checks more than one tile request only with two quads (three
+  requests), and the model leaves out store responses and the store limit on
+  `tls_req_ready`. No testbench case reproduces the counterexamples of its
+  faults 8 and 9 (*Ordering model*, "Counterexamples"). Put into the RTL, each
+  fault stops `test=tile` on one of the RTL's own assertions before any
+  testbench check fails.
 - Mutant 105 of the second mutant draw survives. It is equivalent at the
   ports, as `signoff/pending` explains.
 - The hand-off Liberty leaves out the crossing bounds (exceptions with `-to`),
