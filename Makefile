@@ -21,6 +21,24 @@ model-test:
 bench:
 	tests/run_bench.sh
 
+# The strict macro run on a copy whose bank read data falls through to the
+# macro output after a cycle without a read. That is right only while the
+# output holds, so the run must pass with the holding model and fail strict.
+STRICT_BROKEN_DIR := build/bench_strict_broken
+STRICT_RUN := +test=random +seed=1
+
+.PHONY: bench-strict-broken
+bench-strict-broken:
+	mkdir -p $(STRICT_BROKEN_DIR)
+	python3 tests/cases/read_data_from_held_output.py rtl/tile_bank.sv $(STRICT_BROKEN_DIR)/tile_bank.sv
+	sed 's#^rtl/tile_bank.sv$$#$(STRICT_BROKEN_DIR)/tile_bank.sv#' tb/pixel_packer_tb.f > $(STRICT_BROKEN_DIR)/files.f
+	grep -qx '$(STRICT_BROKEN_DIR)/tile_bank.sv' $(STRICT_BROKEN_DIR)/files.f
+	BENCH_FILES=$(STRICT_BROKEN_DIR)/files.f BENCH_BUILD=$(STRICT_BROKEN_DIR) \
+	  tests/run_bench.sh "$(STRICT_RUN)" "$(STRICT_RUN) +macro_strict" > $(STRICT_BROKEN_DIR)/runs.txt || true
+	grep -v '^ERROR' $(STRICT_BROKEN_DIR)/runs.txt
+	grep -q '^pass test=random,seed=1 ' $(STRICT_BROKEN_DIR)/runs.txt
+	grep -q '^FAIL test=random,seed=1,macro_strict ' $(STRICT_BROKEN_DIR)/runs.txt
+
 # Sign-off, whole, at the only level, and the project's own checks of what
 # the command does not measure. Both run to the end; either failing fails.
 OWN_CHECKS := four-state four-state-netlist check-place scan-shift-check check-clock-tree \

@@ -65,7 +65,8 @@
       "+test=latency",
       "+test=reset",
       "+test=waves",
-      "+test=starvation"
+      "+test=starvation",
+      "+test=random +seed=1 +macro_strict"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Builds the testbench in Verilator and runs each bench run
+# Builds the testbench in Verilator and runs each bench run, or the runs given
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+files=${BENCH_FILES:-tb/pixel_packer_tb.f}
+jobs=${BENCH_JOBS:-4}
 period_ns=0.769
 runs=(
   "+test=workload"
@@ -17,11 +19,15 @@ runs=(
   "+test=reset"
   "+test=waves"
   "+test=starvation"
+  "+test=random +seed=1 +macro_strict"
 )
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
 
 mkdir -p "$build"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module pixel_packer_tb -f tb/pixel_packer_tb.f \
+if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module pixel_packer_tb -f "$files" \
     --Mdir "$build/obj" -o pixel_packer_tb > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "build failed"
