@@ -33,7 +33,7 @@ sign-off command's or the project's own checks.
 | Cells | about 82,000 (estimate) | 98,921 at synthesis | `make synth`, RTL f4d9ab5 |
 | Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
 | Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion | sign-off command, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; a second draw 30 of 30, 19 of 20 (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants at commit 5403fcb (second draw with `--seed 2`) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; a second draw 30 of 30, 19 of 20 (105 left, equivalent at the ports, also with the strict macro run, see `signoff/pending`) | sign-off command, mutants at commit 5403fcb (second draw with `--seed 2`, repeated at c773b3e) |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns | flow, `3_place_timing.rpt` |
@@ -117,6 +117,7 @@ command.
 | Four-state reset, RTL and synthesized netlist | `make four-state four-state-netlist` | a clock gate without its reset term, a gate held closed |
 | Final netlist equal to the RTL | `make equivalence-final` | (synthesized netlist: `make equivalence-broken`) |
 | Read and write latency of every bank | bench, `test=latency` | mutants |
+| Bank read data used only after a read, not from a holding macro output | bench, `test=random,seed=1,macro_strict` | `make bench-strict-broken`: read data taken from the held macro output |
 | Hand-off views there and consistent with the netlist (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing |
 
 The design is one flat level, so flat timing across a hierarchy does not
@@ -142,8 +143,16 @@ These gaps stand with the sign-off above and are not covered by any run:
   write is not visible at the ports, and its edge is checked only through a
   store queued behind it in the waiting case, not when the position is free.
 - The Murphi models have no pin register stage for tile requests.
-- Mutant 105 of the second mutant draw survives. It is equivalent at the
-  ports, as `signoff/pending` explains.
+- Mutant 105 of the second mutant draw survives. It holds one bank's
+  `read_pending` at 1, so that bank's read data registers load from the
+  macros at every edge. The kit's timing view and model of the register file
+  do not make its output hold without a read, so the bench has a strict
+  macro run (`test=random,seed=1,macro_strict`) in which the output is random
+  at every edge without a read and on a read of the row written at the same
+  edge. The mutant survives that run too, because the read crossbar and the
+  tile port take a bank's read data only in the cycle after the edge at
+  which the register loads a granted read's row. The sign-off command's proof cuts the macros
+  out and cannot show this, so the mutant stays listed in `signoff/pending`.
 - The hand-off Liberty leaves out the crossing bounds (exceptions with `-to`),
   and reads hold at some input ports 4 to 6 ps short because it is written
   without input drivers. The hand-off SDC files source the sign-off command's
