@@ -102,6 +102,10 @@ HANDOFF_MODES := func shift
 HANDOFF_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_RCX_INDEX := 0
 
+# Each mode's SDC is written at each corner as plain SDC, with the mean
+# register clock arrival that the helper would find there as a number
+HANDOFF_SDC_HELPER := $(shell sed -n 's/^source //p' constraints/pixel_packer_func.sdc)
+
 # The timing views take the flow's constraints without the input drivers:
 # a driver on the clock port would be counted into every arc of the view.
 HANDOFF_SDC := $(HANDOFF_WORK)/pixel_packer_views.sdc
@@ -117,24 +121,41 @@ handoff-views:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(FLOW_ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/pixel_packer.gds
-	cp $(foreach mode,$(HANDOFF_MODES),constraints/pixel_packer_$(mode).sdc) $(HANDOFF_DIR)/
 	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF_SDC)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) \
 	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
 	done
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_FLOW) CORNERS=$$corner HANDOFF_MODE_SDC=$(abspath constraints/pixel_packer_$$mode.sdc) \
+	    HANDOFF_ARRIVAL=$(HANDOFF_WORK)/arrival_$${mode}_$$corner.txt run RUN_SCRIPT=$(abspath flow/handoff_arrival.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_arrival_$${mode}_$$corner || exit 1; \
+	  tclsh scripts/handoff_sdc.tcl constraints/pixel_packer_$$mode.sdc $(HANDOFF_SDC_HELPER) \
+	    $(HANDOFF_WORK)/arrival_$${mode}_$$corner.txt $$corner $(HANDOFF_DIR)/pixel_packer_$${mode}_$$corner.sdc || exit 1; \
+	done; done
+
+# Kit libraries of each corner, for reading the hand-off SDC in sta
+HANDOFF_LIB_NAMES := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+HANDOFF_LIB_CORNER_slow := SS
+HANDOFF_LIB_CORNER_fast := FF
+HANDOFF_STA_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,RVT LVT SLVT,$(foreach name,$(HANDOFF_LIB_NAMES), \
+  --liberty $(corner) $(KIT_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(HANDOFF_LIB_CORNER_$(corner))_nldm,$(name)))) \
+  --liberty $(corner) $(KIT_LIB_DIR)/fakeregfile_128x64.lib)
 
 # Every view there, its ports and pins those of the netlist, the supplies on
-# M8 and M9, and each corner's view faster than the one before it
+# M8 and M9, and each corner's view faster than the one before it. Each SDC
+# holds standard SDC commands only and reads alone in sta on the netlist.
 CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --design pixel_packer $(addprefix --corner ,$(HANDOFF_CORNERS)) \
-  $(addprefix --mode ,$(HANDOFF_MODES)) --supply-layer M8 --supply-layer M9
+  $(addprefix --mode ,$(HANDOFF_MODES)) --supply-layer M8 --supply-layer M9 \
+  $(HANDOFF_STA_LIBS)
 
 check-handoff:
 	$(CHECK_HANDOFF) --dir $(HANDOFF_DIR)
 
 # The check must refuse an abstract without one of the pins, a missing
-# corner, and a fast view that holds the slow corner's timing
+# corner, a fast view that holds the slow corner's timing, and an SDC that
+# sources the sign-off helper
 HANDOFF_BAD := $(BACKEND_CHECKS)/handoff_bad
 
 check-handoff-bad:
@@ -147,3 +168,6 @@ check-handoff-bad:
 	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/fast_as_slow fast_as_slow
 	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/fast_as_slow > $(HANDOFF_BAD)/fast_as_slow.log
 	grep '^FAIL corners: fast .* is not faster than slow' $(HANDOFF_BAD)/fast_as_slow.log
+	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/sdc_sources_helper sdc_sources_helper
+	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/sdc_sources_helper > $(HANDOFF_BAD)/sdc_sources_helper.log
+	grep "^FAIL sdc func slow: line .*: 'source' is no standard SDC command" $(HANDOFF_BAD)/sdc_sources_helper.log

@@ -3,13 +3,34 @@
 
 import argparse
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;\s]+)\s*;", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0", "supply1"}
+
+# Commands of the SDC standard, and the object queries that may stand in
+# brackets. Tcl's own commands are left out: a hand-off SDC is plain.
+SDC_COMMANDS = set("""
+create_clock create_generated_clock create_voltage_area current_design current_instance group_path
+set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency set_clock_sense
+set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive set_driving_cell
+set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency set_ideal_network
+set_ideal_transition set_input_delay set_input_transition set_load set_logic_dc set_logic_one
+set_logic_zero set_max_area set_max_capacitance set_max_delay set_max_fanout set_max_time_borrow
+set_max_transition set_min_capacitance set_min_delay set_min_pulse_width set_multicycle_path
+set_operating_conditions set_output_delay set_port_fanout_number set_propagated_clock set_resistance
+set_sense set_timing_derate set_units set_wire_load_min_block_size set_wire_load_mode
+set_wire_load_model set_wire_load_selection_group
+""".split())
+SDC_QUERIES = set("""
+all_clocks all_inputs all_outputs all_registers get_cells get_clocks get_lib_cells get_lib_pins get_libs
+get_nets get_pins get_ports
+""".split())
 
 
 class Failed(Exception):
@@ -123,6 +144,140 @@ def gds_view(path, design):
     return (box.left, box.bottom, box.right, box.top)
 
 
+def tcl_commands(text, line=1):
+    """(line, words) of each command of a Tcl script, with words as written."""
+    commands = []
+    words = []
+    word = ""
+    braces = brackets = 0
+    quoted = False
+    start = None
+    index = 0
+    while index < len(text):
+        char = text[index]
+        if char == "\\" and index + 1 < len(text):
+            if text[index + 1] == "\n":
+                line += 1
+                char = " "
+                index += 1
+            else:
+                word += text[index:index + 2]
+                index += 2
+                continue
+        if char == "\n":
+            line += 1
+        if not words and not word and braces == brackets == 0 and not quoted:
+            if char == "#":
+                end = text.find("\n", index)
+                index = len(text) if end < 0 else end
+                continue
+            if char in " \t\n;":
+                index += 1
+                continue
+            start = line
+        if braces:
+            braces += (char == "{") - (char == "}")
+            word += char
+        elif brackets:
+            brackets += (char == "[") - (char == "]")
+            word += char
+        elif char == "{" and not quoted:
+            braces = 1
+            word += char
+        elif char == "[":
+            brackets = 1
+            word += char
+        elif char == '"':
+            quoted = not quoted
+            word += char
+        elif not quoted and char in " \t\n;":
+            if word:
+                words.append(word)
+                word = ""
+            if char in "\n;":
+                commands.append((start, words))
+                words = []
+        else:
+            word += char
+        index += 1
+    if braces or brackets or quoted:
+        raise Failed(f"line {start}: unbalanced braces, brackets or quotes")
+    if word:
+        words.append(word)
+    if words:
+        commands.append((start, words))
+    return commands
+
+
+def substitutions(word):
+    """Bracketed commands and variables of a word, outside braces."""
+    found = []
+    depth = 0
+    start = None
+    braces = 0
+    for index, char in enumerate(word):
+        if char == "{" and depth == 0:
+            braces += 1
+        elif char == "}" and depth == 0:
+            braces -= 1
+        elif braces == 0 and char == "$" and depth == 0:
+            found.append(("variable", word[index:index + 20]))
+        elif braces == 0 and char == "[":
+            depth += 1
+            if depth == 1:
+                start = index + 1
+        elif braces == 0 and char == "]" and depth:
+            depth -= 1
+            if depth == 0:
+                found.append(("command", word[start:index]))
+    return found
+
+
+def plain_sdc(text):
+    """Number of commands; fails on any that is not standard SDC."""
+    commands = tcl_commands(text)
+    for line, words in commands:
+        if words[0] not in SDC_COMMANDS:
+            raise Failed(f"line {line}: '{words[0]}' is no standard SDC command")
+        for word in words[1:]:
+            if word.startswith("{*}"):
+                raise Failed(f"line {line}: argument expansion {word[:20]}")
+            for kind, inner in substitutions(word):
+                if kind == "variable":
+                    raise Failed(f"line {line}: variable {inner}")
+                for _, query in tcl_commands(inner, line):
+                    if query[0] not in SDC_QUERIES:
+                        raise Failed(f"line {line}: '{query[0]}' in brackets is no SDC object query")
+    return len(commands)
+
+
+def sta_read(sdc, netlist, design, libraries):
+    """Reads the SDC alone in sta on the netlist; fails on any warning or error it gives."""
+    script = "\n".join([f"read_liberty {library}" for library in libraries] + [
+        f"read_verilog {netlist}",
+        f"link_design {design}",
+        'puts "SDC READ BEGIN"',
+        f"if {{[catch {{read_sdc {sdc}}} message]}} {{ puts \"Error: $message\" }}",
+        'puts "SDC READ END [llength [all_clocks]] clocks"',
+    ])
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as stream:
+        stream.write(script + "\n")
+        stream.flush()
+        try:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", stream.name],
+                                    capture_output=True, text=True, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise Failed(f"sta did not run: {error}")
+    output = result.stdout + result.stderr
+    match = re.search(r"^SDC READ BEGIN\n(.*?)^SDC READ END (\d+) clocks$", output, re.M | re.S)
+    if result.returncode != 0 or not match:
+        raise Failed(f"sta ended with {result.returncode} before the SDC was read: {output.strip()[-300:]}")
+    complaints = [line for line in match.group(1).splitlines() if re.search(r"\b(Warning|Error)\b", line)]
+    if complaints:
+        raise Failed(f"sta: {len(complaints)} warnings or errors, first: {complaints[0]}")
+    return int(match.group(2))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, type=Path, help="folder of the hand-off views")
@@ -130,6 +285,8 @@ def main():
     parser.add_argument("--corner", action="append", required=True, help="corners from slowest to fastest")
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--supply-layer", action="append", required=True, help="layer of every supply pin")
+    parser.add_argument("--liberty", action="append", nargs=2, metavar=("CORNER", "FILE"), default=[],
+                        help="library of a corner, for reading each SDC in sta")
     args = parser.parse_args()
 
     stem = args.dir / args.design
@@ -190,12 +347,25 @@ def main():
             raise Failed(f"{corner}: {len(named)} ports against {len(ports)}")
         print(f"PASS spef {corner}: {nets} nets, {len(named)} ports")
 
-    def sdc(mode):
-        text = require(args.dir / f"{args.design}_{mode}.sdc").read_text()
+    libraries = {}
+    for corner, path in args.liberty:
+        libraries.setdefault(corner, []).append(path)
+
+    def sdc(mode, corner):
+        path = args.dir / f"{args.design}_{mode}_{corner}.sdc"
+        text = require(path).read_text()
+        count = plain_sdc(text)
         clocks = re.findall(r"^\s*create_clock\s.*-name\s+(\S+)", text, re.M)
         if not clocks:
-            raise Failed(f"{mode}: no clock")
-        print(f"PASS sdc {mode}: clocks {' '.join(clocks)}")
+            raise Failed(f"{mode} {corner}: no clock")
+        if corner not in libraries:
+            raise Failed(f"{mode} {corner}: no library given for sta")
+        read = sta_read(path, stem.with_suffix(".v"), args.design, libraries[corner])
+        print(f"PASS sdc {mode} {corner}: {count} standard SDC commands, clocks {' '.join(clocks)}, "
+              f"read alone in sta on the netlist with {read} clocks and no warning")
+
+    def stray_sdc(path):
+        plain_sdc(require(path).read_text())
 
     def gds(size):
         box = gds_view(stem.with_suffix(".gds"), args.design)
@@ -215,7 +385,12 @@ def main():
         corners[corner] = judge(f"liberty {corner}", lambda: liberty(corner, ports))
         judge(f"spef {corner}", lambda: spef(corner, ports))
     for mode in args.mode:
-        judge(f"sdc {mode}", lambda: sdc(mode))
+        for corner in args.corner:
+            judge(f"sdc {mode} {corner}", lambda: sdc(mode, corner))
+    expected = {f"{args.design}_{mode}_{corner}.sdc" for mode in args.mode for corner in args.corner}
+    for path in sorted(args.dir.glob("*.sdc")):
+        if path.name not in expected:
+            judge(f"sdc {path.name}", lambda: stray_sdc(path))
 
     # Each faster corner must give a shorter clock to output; one view written
     # with another corner loaded would not

@@ -4,7 +4,7 @@
 import sys
 from pathlib import Path
 
-CASES = ("lef_pin_dropped", "corner_missing", "fast_as_slow")
+CASES = ("lef_pin_dropped", "corner_missing", "fast_as_slow", "sdc_sources_helper")
 
 
 def main():
@@ -42,6 +42,19 @@ def main():
     elif case == "corner_missing":
         (out / f"{design}_fast.lib").unlink()
         print("no fast Liberty")
+    elif case == "sdc_sources_helper":
+        # The budgets taken from the sign-off helper again, as in the source SDC
+        path = out / f"{design}_func_slow.sdc"
+        lines = path.read_text().splitlines(keepends=True)
+        at = next((number for number, line in enumerate(lines) if line.startswith("set_input_delay")), None)
+        if at is None:
+            print(f"no input delay in {path}")
+            return 1
+        path.unlink()
+        path.write_text("".join(lines[:at] + ["source /opt/signoff/sdc.tcl\n",
+                                              "set_input_delay {*}[at_mean_arrival core_clk] -max 300 [get_ports rd_credit]\n"]
+                                + lines[at:]))
+        print(f"{path.name} sources the helper before line {at + 1}")
     else:
         # The fast view made from the slow one, as if written with both loaded
         text = (views / f"{design}_slow.lib").read_text()
