@@ -134,6 +134,8 @@ handoff-views:
 	  tclsh scripts/handoff_sdc.tcl constraints/pixel_packer_$$mode.sdc $(HANDOFF_SDC_HELPER) \
 	    $(HANDOFF_WORK)/arrival_$${mode}_$$corner.txt $$corner $(HANDOFF_DIR)/pixel_packer_$${mode}_$$corner.sdc || exit 1; \
 	done; done
+	$(PYTHON) scripts/handoff_tables.py --def $(FLOW_ECO_RESULTS)/6_final.def --pin-order flow/pin_order.txt \
+	  --macro fakeregfile_128x64 --pins $(HANDOFF_DIR)/pixel_packer_pins.csv --macros $(HANDOFF_DIR)/pixel_packer_macros.csv
 
 # Kit libraries of each corner, for reading the hand-off SDC in sta
 HANDOFF_LIB_NAMES := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
@@ -145,17 +147,18 @@ HANDOFF_STA_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,RVT LVT SLVT
 
 # Every view there, its ports and pins those of the netlist, the supplies on
 # M8 and M9, and each corner's view faster than the one before it. Each SDC
-# holds standard SDC commands only and reads alone in sta on the netlist.
+# holds standard SDC commands only and reads alone in sta on the netlist, and
+# the pin and macro tables list every port and macro.
 CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --design pixel_packer $(addprefix --corner ,$(HANDOFF_CORNERS)) \
-  $(addprefix --mode ,$(HANDOFF_MODES)) --supply-layer M8 --supply-layer M9 \
+  $(addprefix --mode ,$(HANDOFF_MODES)) --supply-layer M8 --supply-layer M9 --macro fakeregfile_128x64 \
   $(HANDOFF_STA_LIBS)
 
 check-handoff:
 	$(CHECK_HANDOFF) --dir $(HANDOFF_DIR)
 
 # The check must refuse an abstract without one of the pins, a missing
-# corner, a fast view that holds the slow corner's timing, and an SDC that
-# sources the sign-off helper
+# corner, a fast view that holds the slow corner's timing, an SDC that
+# sources the sign-off helper, and tables short of a pin or a macro
 HANDOFF_BAD := $(BACKEND_CHECKS)/handoff_bad
 
 check-handoff-bad:
@@ -171,3 +174,9 @@ check-handoff-bad:
 	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/sdc_sources_helper sdc_sources_helper
 	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/sdc_sources_helper > $(HANDOFF_BAD)/sdc_sources_helper.log
 	grep "^FAIL sdc func slow: line .*: 'source' is no standard SDC command" $(HANDOFF_BAD)/sdc_sources_helper.log
+	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/pin_row_dropped pin_row_dropped
+	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/pin_row_dropped > $(HANDOFF_BAD)/pin_row_dropped.log
+	grep '^FAIL pin table: .* rows against .* ports' $(HANDOFF_BAD)/pin_row_dropped.log
+	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/macro_row_dropped macro_row_dropped
+	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/macro_row_dropped > $(HANDOFF_BAD)/macro_row_dropped.log
+	grep '^FAIL macro table: 31 rows' $(HANDOFF_BAD)/macro_row_dropped.log

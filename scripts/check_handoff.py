@@ -2,6 +2,7 @@
 """Checks that the hand-off views exist and agree with each other."""
 
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -31,6 +32,10 @@ SDC_QUERIES = set("""
 all_clocks all_inputs all_outputs all_registers get_cells get_clocks get_lib_cells get_lib_pins get_libs
 get_nets get_pins get_ports
 """.split())
+MACROS = 32
+PIN_COLUMNS = ["pin", "direction", "edge", "group", "layer", "x_um", "y_um", "order", "planned_order"]
+MACRO_COLUMNS = ["instance", "bank", "macro", "contents", "x_um", "y_um", "orientation"]
+MACRO_CONTENTS = {0: "color", 1: "color", 2: "depth_stencil", 3: "depth_stencil"}
 
 
 class Failed(Exception):
@@ -64,6 +69,11 @@ def netlist_view(path, design):
         if match and match.group(1) not in KEYWORDS:
             masters.append(match.group(1))
     return ports, masters, body
+
+
+def macro_instances(path, master):
+    names = re.findall(r"^\s*" + re.escape(master) + r"\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", require(path).read_text(), re.M)
+    return [name.lstrip("\\") for name in names]
 
 
 def lef_view(path, design):
@@ -278,6 +288,14 @@ def sta_read(sdc, netlist, design, libraries):
     return int(match.group(2))
 
 
+def read_table(path, columns):
+    with require(path).open(newline="") as stream:
+        table = csv.DictReader(stream)
+        if table.fieldnames != columns:
+            raise Failed(f"{path}: columns {table.fieldnames}, not {columns}")
+        return list(table)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, type=Path, help="folder of the hand-off views")
@@ -285,6 +303,7 @@ def main():
     parser.add_argument("--corner", action="append", required=True, help="corners from slowest to fastest")
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--supply-layer", action="append", required=True, help="layer of every supply pin")
+    parser.add_argument("--macro", required=True, help="master of the macros in the macro table")
     parser.add_argument("--liberty", action="append", nargs=2, metavar=("CORNER", "FILE"), default=[],
                         help="library of a corner, for reading each SDC in sta")
     args = parser.parse_args()
@@ -367,6 +386,45 @@ def main():
     def stray_sdc(path):
         plain_sdc(require(path).read_text())
 
+    def pin_table(ports, size):
+        rows = read_table(args.dir / f"{args.design}_pins.csv", PIN_COLUMNS)
+        named = [row["pin"] for row in rows]
+        if len(set(named)) != len(named) or set(named) != set(ports):
+            missing = sorted(set(ports) - set(named))[:5]
+            extra = sorted(set(named) - set(ports))[:5]
+            raise Failed(f"{len(named)} rows against {len(ports)} ports (missing {missing}, extra {extra})")
+        edges = {}
+        for row in rows:
+            x, y = float(row["x_um"]), float(row["y_um"])
+            if row["direction"] != ports[row["pin"]] or not re.fullmatch(r"M[2-9]", row["layer"]):
+                raise Failed(f"{row['pin']}: direction {row['direction']}, layer {row['layer']}")
+            if size and not (0 <= x <= size[0] and 0 <= y <= size[1]):
+                raise Failed(f"{row['pin']} at {x}, {y} lies outside the outline")
+            edges.setdefault(row["edge"], []).append(row)
+        for edge, along in edges.items():
+            places = sorted(int(row["order"]) for row in along)
+            if places != list(range(1, len(along) + 1)):
+                raise Failed(f"{edge} edge: places are not 1 to {len(along)}")
+            moved = [row["pin"] for row in along if row["order"] != row["planned_order"]]
+            if moved:
+                raise Failed(f"{edge} edge: {len(moved)} pins away from the planned order, such as {moved[0]}")
+        print(f"PASS pin table: {len(rows)} pins, "
+              f"{', '.join(f'{len(along)} {edge}' for edge, along in sorted(edges.items()))}, in the planned order")
+
+    def macro_table(macros):
+        rows = read_table(args.dir / f"{args.design}_macros.csv", MACRO_COLUMNS)
+        named = [row["instance"] for row in rows]
+        places = {(int(row["bank"]), int(row["macro"])) for row in rows}
+        if len(rows) != MACROS or len(set(named)) != MACROS or len(places) != MACROS:
+            raise Failed(f"{len(rows)} rows, {len(set(named))} instances, {len(places)} bank places, not {MACROS}")
+        if set(named) != set(macros):
+            raise Failed(f"instances differ from the netlist's {len(macros)} macros, "
+                         f"such as {sorted(set(named) ^ set(macros))[:1]}")
+        for row in rows:
+            if MACRO_CONTENTS.get(int(row["macro"])) != row["contents"]:
+                raise Failed(f"{row['instance']}: macro {row['macro']} holds {row['contents']}")
+        print(f"PASS macro table: {len(rows)} macros in {len({bank for bank, _ in places})} banks")
+
     def gds(size):
         box = gds_view(stem.with_suffix(".gds"), args.design)
         if size and (abs(box[0]) > 1e-3 or abs(box[1]) > 1e-3
@@ -391,6 +449,8 @@ def main():
     for path in sorted(args.dir.glob("*.sdc")):
         if path.name not in expected:
             judge(f"sdc {path.name}", lambda: stray_sdc(path))
+    judge("pin table", lambda: pin_table(ports, size))
+    judge("macro table", lambda: macro_table(macro_instances(stem.with_suffix(".v"), args.macro)))
 
     # Each faster corner must give a shorter clock to output; one view written
     # with another corner loaded would not

@@ -4,7 +4,8 @@
 import sys
 from pathlib import Path
 
-CASES = ("lef_pin_dropped", "corner_missing", "fast_as_slow", "sdc_sources_helper")
+CASES = ("lef_pin_dropped", "corner_missing", "fast_as_slow", "sdc_sources_helper", "pin_row_dropped",
+         "macro_row_dropped")
 
 
 def main():
@@ -55,6 +56,13 @@ def main():
                                               "set_input_delay {*}[at_mean_arrival core_clk] -max 300 [get_ports rd_credit]\n"]
                                 + lines[at:]))
         print(f"{path.name} sources the helper before line {at + 1}")
+    elif case in ("pin_row_dropped", "macro_row_dropped"):
+        # The table loses its last row
+        path = out / f"{design}_{case.split('_')[0]}s.csv"
+        lines = path.read_text().splitlines(keepends=True)
+        path.unlink()
+        path.write_text("".join(lines[:-1]))
+        print(f"{path.name} without {lines[-1].split(',')[0]}")
     else:
         # The fast view made from the slow one, as if written with both loaded
         text = (views / f"{design}_slow.lib").read_text()
