@@ -41,9 +41,22 @@ results as they stand.
      - ``make handoff``, ``build/handoff/pixel_packer_slow.spef`` and
        ``pixel_packer_fast.spef``
    * - SDC
-     - one per mode, ``func`` and ``shift``
-     - ``make handoff``, ``build/handoff/pixel_packer_func.sdc`` and
-       ``pixel_packer_shift.sdc``, copies of ``constraints/``
+     - one per mode (``func``, ``shift``) and corner (``slow``, ``fast``),
+       plain SDC that reads alone, with the mean register clock arrival of
+       the corner written into every port delay
+     - ``make handoff``, ``build/handoff/pixel_packer_MODE_CORNER.sdc``,
+       written by ``scripts/handoff_sdc.tcl`` from ``constraints/``
+   * - Pin table
+     - every signal pin of the routed layout with its direction, edge,
+       group, layer, centre in um and place along its edge, beside its
+       place in the planned order
+     - ``make handoff``, ``build/handoff/pixel_packer_pins.csv``, read from
+       the final DEF by ``scripts/handoff_tables.py``
+   * - Macro table
+     - the 32 register files with bank, macro number, contents (``color``
+       or ``depth_stencil``), lower-left corner in um and orientation
+     - ``make handoff``, ``build/handoff/pixel_packer_macros.csv``, from the
+       same script
    * - Floorplan scripts
      - outline, shelves, east zone, pin placement and power grid
      - ``flow/floorplan_*.tcl``
@@ -59,6 +72,14 @@ results as they stand.
 the LEF's signal pins, each Liberty's pins and each SPEF's ports are the
 netlist's ports, the supply pins lie on M8 and M9, the GDS has the LEF's
 outline, and the fast view's clock to output is shorter than the slow one's.
+Every SDC in the folder must hold standard SDC commands and object queries
+only, with no ``source``, no procedure of its own or of a helper, and no Tcl
+variable, and each SDC of a mode and corner is read alone by ``sta`` on the
+hand-off netlist with that corner's kit libraries, where any warning (such as
+an object that matches nothing) or error fails it. The pin table must list
+every port of the netlist exactly once, inside the outline and in the planned
+order of its edge, and the macro table the netlist's 32 register files, one
+for each bank and macro number.
 
 A few things to know when using them:
 
@@ -76,17 +97,40 @@ A few things to know when using them:
   should not derate the block's arcs again.
 * The kit has one set of extraction rules, so both SPEF files hold the same
   values.
-* The SDC files source the sign-off command's ``sdc.tcl``, which places
-  each port budget's reference at the mean clock arrival of the block's
-  registers. A top that reads them needs that file, after the clock tree.
+* The SDC files count each port budget from the mean clock arrival of the
+  block's registers at their corner, as the sign-off command's helper does,
+  but with the mean written in as a number. Each input delay is the budget
+  plus the mean, each output delay the budget minus it, so an output delay
+  can be negative. The files set propagated clocks. We call R1 the layout
+  of a clean checkout of commit faecf5d built by ``make eco``. Its means,
+  measured by ``flow/handoff_arrival.tcl`` on the hand-off parasitics in
+  ``make handoff-views``, are the same in both modes:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - Slow
+       - Fast
+     * - ``core_clk``
+       - 309.956 ps
+       - 202.341 ps
+     * - ``ring_clk``
+       - 128.581 ps
+       - 80.476 ps
+
+* Sign-off itself times the ports against the register nearest the mean,
+  named as ``-reference_pin``, and takes that register's late arrival for
+  the latest input and its early arrival for the earliest. In R1 these are
+  21.9 ps after and before the mean for ``core_clk`` at the slow corner, and
+  14.2 ps at the fast corner. Timed with the hand-off SDC, the block
+  therefore reads that much more input slack than sign-off gave it. At the
+  outputs sign-off credits the clock path that the launching register shares
+  with the reference register, so there the two readings differ by a few
+  picoseconds either way.
 
 The SRAM figure is an estimate, because the SRAMs have no power model. Chip
 power and IR analysis should use the same figure until a model exists.
-
-The east pins are ordered as the east zone is laid out: color slices in the
-north half, depth slices in the south half, and the lane sideband and tags
-between them. The shader's port registers should follow the same order to keep
-the 4,700 east wires straight.
 
 Clocks
 ------
@@ -143,6 +187,85 @@ The neighbour's share of each port path, counted from the mean clock arrival:
 Every port is registered right at its pins. The block's own share, and how it
 follows from the period, is in *Specification*, section *Budgets*. Ports are
 timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+
+East pins
+---------
+
+The east edge carries the read port (``rd_*``, out of the block but for
+``rd_credit``) and the write-back port (``wb_*``, into the block but for
+``wb_ready``) toward the shader core. Its pins are ordered as the east zone
+is laid out: color slices in the north half, depth slices in the south half,
+and the lane sideband and tags between them. Within a slice each read bit
+sits beside the write-back bit of the same number, with one write mask bit
+ahead of every byte. Every pin is 0.24 um long, centred at x = 152.862 um,
+and lies on M4 or M6, the two horizontal layers of the edge. Their tracks are
+0.048 and 0.064 um apart, and the pins of one layer stand at least two
+tracks apart (0.096 um on M4, 0.128 um on M6). With both layers together a
+group has a pin every 0.1275 um in y on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Port
+     - Pins
+     - Span in y (um)
+     - Pins on M4 and M6
+     - Mean pitch of the port's pins (um)
+   * - Color
+     - read (``rd_data``)
+     - 512
+     - 165.612 to 304.044
+     - 271 and 241
+     - 0.271
+   * - Color
+     - write-back (``wb_data``, ``wb_mask``)
+     - 576
+     - 165.516 to 304.140
+     - 313 and 263
+     - 0.241
+   * - Sideband and tags
+     - read (``rd_primitive``, ``rd_position``, ``rd_coverage``,
+       ``rd_state``, ``rd_wave``, ``rd_lane``, ``rd_slot_valid``,
+       ``rd_valid``, ``rd_last``, ``rd_credit``)
+     - 178
+     - 142.800 to 165.328
+     - 134 and 44
+     - 0.127
+   * - Sideband and tags
+     - write-back (``wb_wave``, ``wb_lane``, ``wb_slot_valid``,
+       ``wb_valid``, ``wb_ready``)
+     - 15
+     - 140.880 to 142.668
+     - 2 and 13
+     - 0.128
+   * - Depth
+     - read (``rd_data``)
+     - 512
+     - 2.220 to 140.624
+     - 296 and 216
+     - 0.271
+   * - Depth
+     - write-back (``wb_data``, ``wb_mask``)
+     - 576
+     - 2.124 to 140.752
+     - 339 and 237
+     - 0.241
+
+The color group spans 138.624 um and the depth group 138.628 um, 1,088 pins
+each, and the sideband 24.448 um with 193 pins, 2,369 east pins in all. The
+figures were measured in R1 (see *Deliverables*), from the pin table that
+``make handoff-views`` wrote of its final DEF. That table also shows every
+one of the 3,437 pins in its planned place of ``flow/pin_order.txt``.
+
+The shader's port registers should stand in the same order along its own
+west edge, each at about the y of its pin and with its pin on the same
+layer, so that the 2,369 wires run straight east on M4 and M6 without
+crossing or changing layer. The read and write-back registers of one bit
+then sit side by side, the color bits at the north, the depth bits at the
+south and the lane sideband and tags in the 24 um between them. Every such
+wire, and the shader's register behind it, must fit in the 290 ps that the
+port budget leaves outside the block.
 
 Power
 -----

@@ -89,7 +89,7 @@ supply, macro clock balance and the ECO's timing reference*).
 | `make equivalence` | the synthesized netlist against the RTL |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make final`, `make eco` | clock tree, routing, GDS, and the scripted timing ECO, whose layout is the one handed off |
-| `make handoff` | the ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode) and their check; `make handoff-views` writes them from the ECO's results without running it |
+| `make handoff` | the ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, plain SDC per mode and corner, pin and macro tables) and their check; `make handoff-views` writes them from the ECO's results without running it |
 | `make signoff` | the whole sign-off and the project's own checks (`make own-checks`) |
 | `make routed-images` | pictures of the routed layout |
 | `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
@@ -117,7 +117,7 @@ command.
 | Four-state reset, RTL and synthesized netlist | `make four-state four-state-netlist` | a clock gate without its reset term, a gate held closed |
 | Final netlist equal to the RTL | `make equivalence-final` | (synthesized netlist: `make equivalence-broken`) |
 | Read and write latency of every bank | bench, `test=latency` | mutants |
-| Hand-off views there and consistent with the netlist (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing |
+| Hand-off views there and consistent with the netlist, SDC that reads alone, pin and macro tables (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing, an SDC that sources the sign-off helper, a pin table short of a pin, a macro table short of a macro |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -146,5 +146,8 @@ These gaps stand with the sign-off above and are not covered by any run:
   ports, as `signoff/pending` explains.
 - The hand-off Liberty leaves out the crossing bounds (exceptions with `-to`),
   and reads hold at some input ports 4 to 6 ps short because it is written
-  without input drivers. The hand-off SDC files source the sign-off command's
-  SDC helper.
+  without input drivers. The hand-off SDC files count the port budgets from
+  the mean register clock arrival, where sign-off counts them from the late
+  or early arrival of the register nearest it, so they read more input slack
+  at the block than sign-off did (21.9 ps at SS on `make handoff-views` of a
+  clean checkout of commit faecf5d, see *Integration notes*).
