@@ -419,7 +419,9 @@ Tile load/store port (north)
 A request is accepted at an edge at which ``tls_req_valid`` and
 ``tls_req_ready`` are high. A load writes the whole row, with no mask. A store
 reads the row and returns it as a response. Loads have no response. Store
-responses come in request order, and a response is held, with its index and
+responses come in request order. A response is on the port from the third edge
+after the store's SRAM read, unless an earlier response is still waiting, and
+it is held, with its index and
 data stable, until an edge at which ``tls_rsp_ready`` is high. ``tls_rsp_index``
 and ``tls_rsp_data`` hold their values while ``tls_rsp_valid`` is low, once a
 response has been sent.
@@ -428,18 +430,24 @@ A request starts only in a cycle in which its position is not in flight, and
 takes the position for itself until its access is done. A load gives the
 position back at the edge at which it writes the SRAM, a store at the edge at
 which the SRAM reads the row, not when the response is taken. Requests start
-one at a time, in the order they were accepted. A started access waits for a
-cycle in which its bank's port is free (of beats for a store, of write-backs for
-a load), so under unbroken traffic in one bank its wait has no bound.
+one at a time, in the order they were accepted. A started access is made at
+the second edge after its start cycle, or at the first later edge at which its
+bank's port is free. A load gives way at an edge at which a write-back writes a
+row of its bank (the write at W+2, with a zero mask too, but not for a dropped
+slot). A store gives way at an edge at which a beat reads its bank, and a beat
+reads the tile buffer at the second rising edge after its pick cycle. Under
+unbroken traffic in one bank the wait therefore has no bound.
 
 An accepted request is registered at the pins and moves on at the next edge to
-the held request, where it waits for its position. While one request waits
-there, one more can be accepted and stays in the pin register.
+the held request, where it waits for its position. A started request stays in
+the held stage until its access is made, and while one request waits or is
+started there, one more can be accepted and stays in the pin register. That one
+moves on at the edge of the access.
 ``tls_req_ready`` is low while the pin register holds a request, and so in the
 cycle after every accepting edge. At most one request is accepted every two
 cycles, which is also the rate at which requests can start. ``tls_req_ready``
 is low as well while four stores are open (accepted and their response not yet
-taken). For a request accepted at edge A whose position is not in flight and
+taken), and high in every other cycle out of reset. For a request accepted at edge A whose position is not in flight and
 whose bank port is free, the ports and the tile buffer see:
 
 .. list-table::

@@ -142,11 +142,12 @@ module pixel_packer_tb;
   int total_closing = 0;
   int total_dropped = 0;
   int exact_steps = 0;
-  int loose_steps = 0;
 
   task automatic finish_run();
-    $display("summary: %0d cycles, %0d quads, %0d beats of which %0d closing, %0d write-back slots dropped, pick checked exactly in %0d cycles and by rules only in %0d",
-             cycle, total_quads, total_beats, total_closing, total_dropped, exact_steps, loose_steps);
+    $display("summary: %0d cycles, %0d quads, %0d beats of which %0d closing, %0d write-back slots dropped, pick checked exactly in %0d cycles",
+             cycle, total_quads, total_beats, total_closing, total_dropped, exact_steps);
+    $display("tile requests: %0d accepted, %0d waited for an in-flight quad, %0d found the bank port taken, %0d quads picked at the release edge of a load",
+             total_tile, total_tile_waited, total_tile_delayed, total_loads_read);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -189,76 +190,71 @@ module pixel_packer_tb;
   logic [255:0] shadow[POSITIONS];
   bit known[POSITIONS];
 
+  // Tile requests since the last core reset, in acceptance order. Their
+  // stages are followed in the pick model's time, four cycles behind.
   typedef struct packed {
+    bit store;
     int pos;
     logic [255:0] data;
     int accept;
-  } float_t;
-
-  float_t floats[$];
-
-  typedef struct packed {
-    int id;
-    int pos;
-    bit any;
-    int accept;
-    int first_idle;
+    int earlier_store;
+    int moved;
+    int start;
+    int done;
     int visible;
-  } store_t;
+    int taken;
+    bit row_known;
+    logic [255:0] row;
+    logic [255:0] response;
+  } tile_t;
 
-  typedef struct packed {
-    int id;
-    logic [255:0] value;
-  } candidate_t;
-
-  store_t stores[$];
-  candidate_t candidates[$];
-  int store_id_next = 0;
+  tile_t tiles[$];
+  int open_stores[$];
+  int stores_read[$];
+  int last_store = -1;
+  int tile_next = 0;
+  int tile_held = -1;
+  int tile_active = -1;
+  int tile_scan_from = 0;
+  int held_position = -1;
+  int taken_position = -1;
+  logic [7:0] read_banks_at[int];
+  logic [7:0] write_banks_at[int];
+  logic ready_at[int];
+  logic idle_at[int];
+  int total_tile = 0;
+  int total_tile_waited = 0;
+  int total_tile_delayed = 0;
+  int total_loads_read = 0;
+  int load_done_at[POSITIONS];
 
   function automatic void shadow_write(int pos, logic [255:0] value);
     shadow[pos] = value;
     known[pos] = 1'b1;
-    foreach (stores[i])
-      if (stores[i].pos == pos) begin
-        candidate_t entry;
-        entry.id = stores[i].id;
-        entry.value = value;
-        candidates.push_back(entry);
-      end
   endfunction
 
-  // A read must see the chain of writes, or a tile load whose order is still open.
   function automatic bit read_check(int pos, logic [255:0] value);
-    int matched;
-    int index;
-    matched = -1;
-    index = 0;
-    foreach (floats[i])
-      if (floats[i].pos == pos) begin
-        if (floats[i].data === value)
-          matched = index;
-        index++;
-      end
-    if (matched >= 0) begin
-      index = 0;
-      for (int i = 0; i < floats.size(); ) begin
-        if (floats[i].pos == pos && index <= matched) begin
-          index++;
-          floats.delete(i);
-        end else begin
-          if (floats[i].pos == pos)
-            index++;
-          i++;
-        end
-      end
-      shadow_write(pos, value);
-      return 1'b1;
-    end
     if (!known[pos]) begin
       shadow_write(pos, value);
       return 1'b1;
     end
     return value === shadow[pos];
+  endfunction
+
+  // A store's row is checked once both its read and its response have been seen.
+  function automatic void check_store_row(int index);
+    tile_t entry;
+    entry = tiles[index];
+    if (entry.done < 0 || entry.visible < 0)
+      return;
+    if (entry.visible < entry.done + 3)
+      fail($sformatf("store of %03h answered at edge %0d, before its read at %0d plus 3", entry.pos,
+                     entry.visible, entry.done));
+    if (entry.row_known) begin
+      if (entry.response !== entry.row)
+        fail($sformatf("tile store of %03h returned %h, expected %h", entry.pos, entry.response, entry.row));
+    end else if (!known[entry.pos])
+      shadow_write(entry.pos, entry.response);
   endfunction
 
   // Waves as the bench sees them
@@ -321,10 +317,6 @@ module pixel_packer_tb;
   int credit_cum[$];
   bit model_on = 1'b0;
   int model_start = FOREVER;
-
-  // Intervals in which a tile request may be held or running
-  int loose_start[$];
-  int loose_end[$];
 
   // Expected counters
   int exp_quads_in = 0;
@@ -458,24 +450,6 @@ module pixel_packer_tb;
     return credit_cum[at_edge];
   endfunction
 
-  function automatic bit tile_loose(int at);
-    while (loose_end.size() > 0 && loose_end[0] < at) begin
-      void'(loose_start.pop_front());
-      void'(loose_end.pop_front());
-    end
-    foreach (loose_start[i])
-      if (loose_start[i] <= at && at <= loose_end[i])
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // Once every store has been answered no request is held or running, so the
-  // pick can be checked exactly again before tls_idle is seen.
-  function automatic void tile_requests_done();
-    if (loose_end.size() > 0 && loose_end[loose_end.size() - 1] == FOREVER)
-      loose_end[loose_end.size() - 1] = cycle;
-  endfunction
-
   function automatic logic [255:0] blend(logic [255:0] data, int seq);
     logic [31:0] salt;
     salt = (seq + 1) * 32'h9E37_79B1;
@@ -487,8 +461,9 @@ module pixel_packer_tb;
     foreach (releases[i])
       if (releases[i].at_edge >= cycle + 1)
         known[releases[i].pos] = 1'b0;
-    foreach (floats[i])
-      known[floats[i].pos] = 1'b0;
+    foreach (tiles[i])
+      if (tiles[i].done < 0)
+        known[tiles[i].pos] = 1'b0;
     q.delete();
     mwin.delete();
     m_enter = 0;
@@ -496,13 +471,23 @@ module pixel_packer_tb;
     for (int pos = 0; pos < POSITIONS; pos++) begin
       mown[pos] = -1;
       pending_at[pos] = 0;
+      load_done_at[pos] = NEVER;
     end
     accepted_count = 0;
     landed_count = 0;
     land_edges.delete();
-    floats.delete();
-    stores.delete();
-    candidates.delete();
+    tiles.delete();
+    open_stores.delete();
+    stores_read.delete();
+    last_store = -1;
+    tile_next = 0;
+    tile_held = -1;
+    tile_active = -1;
+    tile_scan_from = 0;
+    read_banks_at.delete();
+    write_banks_at.delete();
+    ready_at.delete();
+    idle_at.delete();
     for (int id = 0; id < WAVE_IDS; id++) begin
       w_alloc[id] = 1'b0;
       w_closed[id] = 1'b0;
@@ -520,8 +505,6 @@ module pixel_packer_tb;
     stall_min = 0;
     stall_max = 0;
     credits_total = 0;
-    loose_start.delete();
-    loose_end.delete();
     exp_quads_in = 0;
     exp_beats = 0;
     exp_waves = 0;
@@ -615,19 +598,9 @@ module pixel_packer_tb;
       accept_tile_request(c);
 
     // Tile response taken
-    if (prev_tls_rsp_valid === 1'b1 && tls_rsp_ready === 1'b1 && core_out_of_reset(c - 1)) begin
-      if (stores.size() > 0) begin
-        int id;
-        id = stores[0].id;
-        void'(stores.pop_front());
-        for (int i = 0; i < candidates.size(); ) begin
-          if (candidates[i].id == id)
-            candidates.delete(i);
-          else
-            i++;
-        end
-      end
-    end
+    if (prev_tls_rsp_valid === 1'b1 && tls_rsp_ready === 1'b1 && core_out_of_reset(c - 1))
+      if (open_stores.size() > 0)
+        tiles[open_stores.pop_front()].taken = c;
 
     // Landed write-backs
     while (land_edges.size() > 0 && land_edges[0] <= c) begin
@@ -668,60 +641,39 @@ module pixel_packer_tb;
       entry.seq = seq;
       releases.push_back(entry);
       land_edges.push_back(c + 2);
+      write_banks_at[c + 2] = (write_banks_at.exists(c + 2) ? write_banks_at[c + 2] : 8'h00)
+                              | (8'h01 << bank_of(pos[9:0]));
       shadow_write(pos, merge_row(shadow[pos], wb_data[256 * slot +: 256], wb_mask[32 * slot +: 32]));
       try_free(id);
     end
   endfunction
 
   function automatic void accept_tile_request(int c);
-    int pos;
-    pos = int'(tls_req_index);
+    tile_t entry;
     last_tile_accept = c;
     tile_accept_edges.push_back(c);
-    // In cycle c the request is still in the pin register, which keeps nothing
-    // out of the pick, so that cycle is checked exactly.
-    if (loose_end.size() == 0 || loose_end[loose_end.size() - 1] != FOREVER) begin
-      loose_start.push_back(c + 1);
-      loose_end.push_back(FOREVER);
-    end
-    if (tls_req_store) begin
-      store_t entry;
-      entry.id = store_id_next++;
-      entry.pos = pos;
-      entry.any = !known[pos];
-      entry.accept = c;
-      entry.first_idle = NEVER;
-      entry.visible = -1;
-      stores.push_back(entry);
-      if (known[pos]) begin
-        candidate_t value;
-        value.id = entry.id;
-        value.value = shadow[pos];
-        candidates.push_back(value);
-      end
-      foreach (floats[i])
-        if (floats[i].pos == pos) begin
-          candidate_t value;
-          value.id = entry.id;
-          value.value = floats[i].data;
-          candidates.push_back(value);
-        end
+    entry.store = tls_req_store;
+    entry.pos = int'(tls_req_index);
+    entry.data = tls_req_data;
+    entry.accept = c;
+    entry.earlier_store = -1;
+    entry.moved = -1;
+    entry.start = -1;
+    entry.done = -1;
+    entry.visible = -1;
+    entry.taken = -1;
+    entry.row_known = 1'b0;
+    entry.row = '0;
+    entry.response = '0;
+    if (entry.store) begin
+      entry.earlier_store = last_store;
+      last_store = tiles.size();
+      open_stores.push_back(tiles.size());
       exp_tile_stores++;
-    end else begin
-      float_t entry;
-      entry.pos = pos;
-      entry.data = tls_req_data;
-      entry.accept = c;
-      floats.push_back(entry);
-      foreach (stores[i])
-        if (stores[i].pos == pos) begin
-          candidate_t value;
-          value.id = stores[i].id;
-          value.value = tls_req_data;
-          candidates.push_back(value);
-        end
+    end else
       exp_tile_loads++;
-    end
+    tiles.push_back(entry);
+    total_tile++;
     if (tile_q.size() > 0)
       void'(tile_q.pop_front());
   endfunction
@@ -744,6 +696,83 @@ module pixel_packer_tb;
       if ($isunknown({quad_ready, tls_req_ready, tls_rsp_valid, tls_idle, rd_valid}))
         fail("unknown value on a control output out of reset");
     end
+  endfunction
+
+  // Tile port in cycle p, from the edge that began it: the access, the move
+  // out of the pin register, then tls_req_ready, the store responses and
+  // tls_idle against the stages. The start is decided with the pick.
+  function automatic void tile_step(int p);
+    bit pin_full;
+    int open;
+
+    // Access, at the first edge from the second after the start with the bank's port free
+    if (tile_active >= 0 && p >= tiles[tile_active].start + 2) begin
+      int pos;
+      logic [7:0] busy;
+      pos = tiles[tile_active].pos;
+      if (tiles[tile_active].store)
+        busy = read_banks_at.exists(p) ? read_banks_at[p] : 8'h00;
+      else
+        busy = write_banks_at.exists(p) ? write_banks_at[p] : 8'h00;
+      if (busy[bank_of(pos[9:0])]) begin
+        if (p == tiles[tile_active].start + 2)
+          total_tile_delayed++;
+      end else begin
+        tiles[tile_active].done = p;
+        if (tiles[tile_active].store) begin
+          tiles[tile_active].row_known = known[pos];
+          tiles[tile_active].row = shadow[pos];
+          stores_read.push_back(tile_active);
+          check_store_row(tile_active);
+        end else begin
+          shadow_write(pos, tiles[tile_active].data);
+          load_done_at[pos] = p;
+        end
+        tile_active = -1;
+      end
+    end
+
+    // Pin register to the held stage
+    if (tile_held < 0 && tile_active < 0 && tile_next < tiles.size() && tiles[tile_next].accept < p) begin
+      tiles[tile_next].moved = p;
+      tile_held = tile_next;
+      tile_next++;
+    end
+
+    // Ready while the pin register is empty and fewer than four stores are open
+    pin_full = tile_next < tiles.size() && tiles[tile_next].accept <= p;
+    while (tile_scan_from < tile_next && tiles[tile_scan_from].done >= 0
+           && (!tiles[tile_scan_from].store
+               || (tiles[tile_scan_from].taken >= 0 && tiles[tile_scan_from].taken <= p)))
+      tile_scan_from++;
+    open = 0;
+    for (int i = tile_scan_from; i < tiles.size(); i++)
+      if (tiles[i].store && tiles[i].accept <= p && (tiles[i].taken < 0 || tiles[i].taken > p))
+        open++;
+    if (p >= core_rise_cycle + 3 && ready_at.exists(p) && ready_at[p] !== (!pin_full && open < 4))
+      fail($sformatf("tls_req_ready %b in cycle %0d, expected %b (pin register %s, %0d stores open)",
+                     ready_at[p], p, !pin_full && open < 4, pin_full ? "full" : "empty", open));
+
+    // A response is on the port three edges after its read, unless an earlier one still waits
+    while (stores_read.size() > 0 && tiles[stores_read[0]].done + 3 <= p) begin
+      int index;
+      int earlier;
+      bit waiting;
+      index = stores_read.pop_front();
+      earlier = tiles[index].earlier_store;
+      waiting = earlier >= 0 && (tiles[earlier].taken < 0 || tiles[earlier].taken > p);
+      if (!waiting && tiles[index].visible != p)
+        fail($sformatf("store of %03h read at edge %0d answered at %0d, expected %0d", tiles[index].pos,
+                       tiles[index].done, tiles[index].visible, p));
+    end
+
+    if (idle_at.exists(p) && idle_at[p] === 1'b1 && (pin_full || tile_held >= 0 || tile_active >= 0))
+      fail($sformatf("tls_idle high in cycle %0d with a tile request held", p));
+
+    read_banks_at.delete(p);
+    write_banks_at.delete(p);
+    ready_at.delete(p);
+    idle_at.delete(p);
   endfunction
 
   // Choose the expected beat: oldest eligible per bank, then the oldest of those
@@ -781,7 +810,6 @@ module pixel_packer_tb;
     int due;
     int strict_credit;
     int generous_credit;
-    bit loose;
     bit seen;
     int slots;
     bit certain_free;
@@ -805,12 +833,13 @@ module pixel_packer_tb;
     end
     if (mwin.size() > WINDOW_ENTRIES)
       fail($sformatf("window holds %0d quads in cycle %0d", mwin.size(), p));
-    loose = tile_loose(p);
-    if (loose)
-      loose_steps++;
-    else
-      exact_steps++;
+    exact_steps++;
+    tile_step(p);
 
+    // The held request keeps its position out up to its start cycle, the tile
+    // port's access from the edge after the start to the edge that ends it.
+    held_position = (tile_held >= 0) ? tiles[tile_held].pos : -1;
+    taken_position = (tile_active >= 0) ? tiles[tile_active].pos : -1;
     foreach (mwin[i]) begin
       int pos;
       bit first;
@@ -819,8 +848,18 @@ module pixel_packer_tb;
       for (int j = 0; j < i; j++)
         if (int'(position_of(mwin[j])) == pos)
           first = 1'b0;
-      if (first && mown[pos] < 0)
+      if (first && mown[pos] < 0 && pos != held_position && pos != taken_position)
         elig.push_back(mwin[i]);
+    end
+
+    // Start in the first cycle from the move in which the position is clear
+    if (tile_held >= 0) begin
+      if (mown[held_position] < 0) begin
+        tiles[tile_held].start = p;
+        tile_active = tile_held;
+        tile_held = -1;
+      end else if (tiles[tile_held].moved == p)
+        total_tile_waited++;
     end
 
     strict_credit = credit_at(p - 1) - m_beats;
@@ -886,7 +925,7 @@ module pixel_packer_tb;
         fail($sformatf("beat sent with no credit (picked in cycle %0d)", p));
     end
 
-    if (!loose && !bad_slots) begin
+    if (!bad_slots) begin
       case (due)
         DUE_NONE:
           if (seen)
@@ -924,7 +963,7 @@ module pixel_packer_tb;
     end
 
     // Credit stalls
-    if (!loose) begin
+    begin
       bit due_certain;
       bit due_possible;
       due_certain = (due == DUE_QUADS || due == DUE_CLOSE || due == DUE_CLOSE_OR_QUADS)
@@ -934,8 +973,7 @@ module pixel_packer_tb;
         stall_min++;
       if (due_possible && strict_credit <= 0)
         stall_max++;
-    end else if (strict_credit <= 0 && (wopen >= 0 || mwin.size() > 0))
-      stall_max++;
+    end
 
     if (seen && !bad_slots)
       apply_beat(p, observed, slots);
@@ -1055,6 +1093,10 @@ module pixel_packer_tb;
       if (int'(state_of(seq)) != wstate) fail("quad of another state in the wave");
       if (mown[pos] >= 0)
         fail($sformatf("quad %0d picked while its position %03h is in flight (quad %0d)", seq, pos, mown[pos]));
+      if (pos == held_position || pos == taken_position)
+        fail($sformatf("quad %0d picked at position %03h of a tile request", seq, pos));
+      if (load_done_at[pos] == p)
+        total_loads_read++;
       if (rd_coverage[4 * s +: 4] !== q[seq].desc[13:10]) fail($sformatf("slot %0d coverage wrong", s));
       if (rd_primitive[24 * s +: 24] !== q[seq].desc[47:24]) fail($sformatf("slot %0d primitive_id wrong", s));
       value = rd_data[256 * s +: 256];
@@ -1078,6 +1120,7 @@ module pixel_packer_tb;
       delivery_edge.push_back(cycle);
     end
     check_empty_slots(slots);
+    read_banks_at[p + 2] = banks;
     wlanes += slots;
     w_lanes[wopen] = wlanes;
     rbeats.push_back(beat);
@@ -1121,28 +1164,18 @@ module pixel_packer_tb;
     c = cycle;
     if (!core_out_of_reset(c - 1))
       return;
+    ready_at[c] = tls_req_ready;
     if (tls_rsp_valid === 1'b1) begin
-      if (stores.size() == 0)
+      if (open_stores.size() == 0)
         fail("tile response with no store outstanding");
-      else if (stores[0].visible < 0) begin
-        bit ok;
-        stores[0].visible = c;
-        if (int'(tls_rsp_index) != stores[0].pos)
-          fail($sformatf("tile response index %03h, expected %03h", tls_rsp_index, stores[0].pos));
-        ok = 1'b0;
-        foreach (candidates[i])
-          if (candidates[i].id == stores[0].id && candidates[i].value === tls_rsp_data)
-            ok = 1'b1;
-        if (!ok && stores[0].any) begin
-          if (!known[stores[0].pos])
-            shadow_write(stores[0].pos, tls_rsp_data);
-          ok = 1'b1;
-        end
-        if (!ok)
-          fail($sformatf("tile store of %03h returned %h, not a value the row held", stores[0].pos,
-                         tls_rsp_data));
-        if (stores[0].first_idle != NEVER && stores[0].first_idle < c - 2)
-          fail("tls_idle was high while a store was still being read");
+      else if (tiles[open_stores[0]].visible < 0) begin
+        int index;
+        index = open_stores[0];
+        tiles[index].visible = c;
+        tiles[index].response = tls_rsp_data;
+        if (int'(tls_rsp_index) != tiles[index].pos)
+          fail($sformatf("tile response index %03h, expected %03h", tls_rsp_index, tiles[index].pos));
+        check_store_row(index);
       end
       if (prev_tls_rsp_valid === 1'b1 && tls_rsp_ready !== 1'b1)
         if (tls_rsp_index !== prev_rsp_index || tls_rsp_data !== prev_rsp_data)
@@ -1169,20 +1202,9 @@ module pixel_packer_tb;
         fail($sformatf("tls_idle high with %0d quads not yet written", accepted_count - landed_count));
       if (last_tile_accept >= c - 1)
         fail("tls_idle high right after a tile request was accepted");
-      // Only the oldest store can be known to be unread: later ones may wait in the response queue.
-      if (stores.size() > 0 && stores[0].visible < 0 && stores[0].first_idle == NEVER)
-        stores[0].first_idle = c;
       last_idle_cycle = c;
-      for (int i = 0; i < floats.size(); ) begin
-        if (floats[i].accept < c) begin
-          shadow_write(floats[i].pos, floats[i].data);
-          floats.delete(i);
-        end else
-          i++;
-      end
-      if (loose_end.size() > 0 && loose_end[loose_end.size() - 1] == FOREVER)
-        loose_end[loose_end.size() - 1] = c - 1;
     end
+    idle_at[c] = tls_idle;
     quiet = accepted_count == landed_count && offer_q.size() == 0 && quad_directed.size() == 0
             && tile_q.size() == 0 && last_tile_accept < c - 20 && quad_valid == 0
             && tls_req_valid !== 1'b1;
@@ -1614,9 +1636,9 @@ module pixel_packer_tb;
     forever begin
       if (offer_q.size() == 0 && quad_directed.size() == 0 && accepted_count == landed_count
           && m_enter == q.size() && mwin.size() == 0 && wopen < 0 && tile_q.size() == 0
-          && stores.size() == 0 && wb_pending.size() == 0 && wb_directed.size() == 0
-          && shader_fifo.size() == 0 && tls_idle === 1'b1 && floats.size() == 0
-          && cycle > last_tile_accept + 2)
+          && open_stores.size() == 0 && wb_pending.size() == 0 && wb_directed.size() == 0
+          && shader_fifo.size() == 0 && tls_idle === 1'b1 && tile_next == tiles.size()
+          && tile_held < 0 && tile_active < 0 && cycle > last_tile_accept + 2)
         break;
       if (cycle - start > limit) begin
         fail($sformatf("not drained after %0d cycles: %0d offered, %0d in window, %0d not written, wave %0d open",
@@ -1625,8 +1647,8 @@ module pixel_packer_tb;
           if (q[seq].wb_edge < 0)
             $display("  quad %0d primitive %0d position %03h accepted %0d picked %0d wave %0d lane %0d not written back",
                      seq, q[seq].desc[47:24], q[seq].desc[9:0], q[seq].accept, q[seq].pick, q[seq].wave, q[seq].lane);
-        $display("  %0d beats pending write-back, %0d in the shader buffer, %0d stores, %0d loads open, tls_idle %b",
-                 wb_pending.size(), shader_fifo.size(), stores.size(), floats.size(), tls_idle);
+        $display("  %0d beats pending write-back, %0d in the shader buffer, %0d stores open, %0d tile requests not done, tls_idle %b",
+                 wb_pending.size(), shader_fifo.size(), open_stores.size(), tiles.size() - tile_scan_from, tls_idle);
         return;
       end
       @(tick_done);

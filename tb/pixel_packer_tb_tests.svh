@@ -635,7 +635,7 @@ task automatic test_tile();
     fail($sformatf("quad at the position of a store in the pin register loaded rd_ at A+%0d, expected A+5",
                    rbeats[beat_of_primitive(2250)].arrival - accept_edge));
   wait_cycles(10);
-  if (tls_rsp_valid === 1'b1 || stores.size() != 1)
+  if (tls_rsp_valid === 1'b1 || open_stores.size() != 1)
     fail("store answered before the write-back of the quad picked ahead of it");
   write_edge = cycle + 2;
   schedule_wb(beat_of_primitive(2250), write_edge, '1, 1'b0);
@@ -670,7 +670,7 @@ task automatic test_tile();
   request.pos = {5'd8, 5'd10};
   tile_q.push_back(request);
   wait_cycles(10);
-  if (tile_q.size() != 0 || stores.size() != 1)
+  if (tile_q.size() != 0 || open_stores.size() != 1)
     fail("load and store behind a quad not both accepted, or the store answered");
   write_edge = cycle + 2;
   schedule_wb(beat_of_primitive(2260), write_edge, '1, 1'b0);
@@ -717,7 +717,7 @@ task automatic test_tile();
   wait_response(pos, expected, "store after a load at row 0", 40);
   wait_drain(300);
 
-  // Requests and quads in the window at one position: either order, checked by the shadow
+  // Requests and quads in the window at one position, in the order the pick gives
   shader_hold = 1'b0;
   credit_hold = 1'b1;
   send_quads_at(cycle + 2, '{make_desc({5'd6, 5'd6}, 4'hf, 10'd1, 24'd2300),
@@ -770,13 +770,12 @@ task automatic test_tile();
       fail("full window not taken in while the credits were held");
     tile_pause = 1'b0;
     waited = 0;
-    while ((tile_q.size() > 0 || stores.size() > 0) && waited < 400) begin
+    while ((tile_q.size() > 0 || open_stores.size() > 0) && waited < 400) begin
       @(tick_done);
       waited++;
     end
-    if (tile_q.size() > 0 || stores.size() > 0)
+    if (tile_q.size() > 0 || open_stores.size() > 0)
       fail($sformatf("stores beside a full window (bit %0d) not answered", flip));
-    tile_requests_done();
     credit_hold = 1'b0;
     wait_drain(600);
   end
