@@ -490,6 +490,30 @@ W). With the bank port free, the ports and the tile buffer see:
      - A store's response is on the port, if no earlier response is still
        waiting
 
+A load's SRAM write is seen at the ports through the reads of its position
+that follow it. Once the request has left the pin register, no quad at its
+position is picked until its access is made, so the first quad there that was
+not picked while the request was still in the pin register is picked at the
+earliest in the cycle after the write edge, and its ``rd_data`` holds the
+loaded row. A store behind the load reads the loaded row as well. For a load
+accepted at edge A whose position and bank port are free, with the write at
+A+3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request at the same position
+     - Seen at the ports
+   * - Quad accepted at A or A+1
+     - Picked at the earliest in the cycle after A+3, ``rd_`` registers loaded
+       at A+7 with the loaded row
+   * - Quad picked in the cycle after A, while the load is in the pin register
+     - Goes first, and the load waits for its write-back as above
+   * - Store accepted at A+2
+     - Moves on and starts in the cycle after A+3, reads at A+5 and has the
+       loaded row on the port at A+8. A quad waiting at the position is then
+       picked at the earliest in the cycle after A+5.
+
 ``tls_idle`` is high in a cycle only if, at the edge that began it, nothing was
 held in the west input register, the window, the in-flight positions (quads
 between pick and SRAM write), or the tile request stages, and no quad and no
@@ -533,8 +557,10 @@ that writes the entry. Where requests meet:
      - The request waits until the quad's write-back is written, then starts.
        A store returns the written row.
    * - Tile request and a quad in the window at one position
-     - The order is free. The engine must wait for ``tls_idle`` to separate
-       them.
+     - A quad picked while the request is still in the pin register goes
+       first, and the request waits for its write-back. Every other quad
+       goes after the request and reads its result. The engine can't see the
+       pick, so it must wait for ``tls_idle`` to separate them.
    * - Tile store and a beat reading one bank
      - The beat reads first. The store reads in a later cycle.
    * - Tile load and a write-back writing one bank

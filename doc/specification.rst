@@ -318,8 +318,9 @@ is set, so the map never has two owners. A load writes when the bank's write
 port has no write-back, a store reads when the read port has no beat, and the
 position clears when the access is done. Store responses leave in request order.
 
-Between a tile request and a window quad at the same position the order is
-free. The load/store engine separates them with ``tls_idle``, a registered
+Between a tile request and a window quad at the same position the order
+follows the pick (*Interface*, *Ordering*), which the load/store engine can't
+see. The engine separates them with ``tls_idle``, a registered
 output on the north edge that is high only when nothing is held anywhere from
 the west pin register to the SRAM write, the tile request stages included. The
 engine samples it only after the tile's last quad was accepted.

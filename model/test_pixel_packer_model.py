@@ -453,6 +453,92 @@ def test_waiting_request_edges_after_write_back(store):
         assert bench.packer.outputs["tls_rsp_data"] == 0x44
 
 
+# A load to a free position, seen through the reads behind it
+
+def first_edge_of(bench, primitive):
+    return next((edge, beat) for edge, beat in bench.beats
+                if any(quad.primitive == primitive for quad in beat.quads))
+
+
+@pytest.mark.parametrize("offset", [-1, 0, 1])
+def test_load_to_free_position_and_quad_behind(offset):
+    bench = Bench()
+    bench.run(2)
+    position = position_of(21, 9)
+    bench.packer.tile[position] = 0x0D
+    load = TileRequest(store=False, position=position, data=0x1A)
+    quad = [Quad(21, 9, primitive=7)]
+    if offset < 0:
+        bench.step(quads=quad)
+    assert offer(bench, load, quads=quad if offset == 0 else ())
+    accepted = bench.edge_number
+    if offset > 0:
+        bench.step(quads=quad)
+    bench.run(10)
+    edge, beat = first_edge_of(bench, 7)
+    if offset < 0:
+        # Picked while the load is in the pin register: the quad goes first
+        assert (edge - accepted, beat.data) == (4, [0x0D])
+        bench.write_back(beat, data=[0x2B])
+        bench.run(6)
+        assert bench.packer.tile[position] == 0x1A
+    else:
+        assert (edge - accepted, beat.data) == (7, [0x1A])
+
+
+def test_store_behind_load_to_free_position():
+    bench = Bench()
+    bench.run(2)
+    position = position_of(22, 9)
+    assert offer(bench, TileRequest(store=False, position=position, data=0x3C),
+                 quads=[Quad(22, 9, primitive=8)], tls_rsp_ready=False)
+    accepted = bench.edge_number
+    bench.step(tls_rsp_ready=False)
+    assert offer(bench, TileRequest(store=True, position=position), tls_rsp_ready=False)
+    valid = []
+    for _ in range(10):
+        bench.step(tls_rsp_ready=False)
+        valid.append(bench.packer.outputs["tls_rsp_valid"])
+    assert valid.index(1) + 3 == 8
+    assert bench.packer.outputs["tls_rsp_data"] == 0x3C
+    edge, beat = first_edge_of(bench, 8)
+    assert (edge - accepted, beat.data) == (9, [0x3C])
+
+
+def test_load_gives_way_to_write_back_in_its_bank():
+    bench = Bench()
+    other = next(p for p in range(POSITIONS) if bank_of(p) == 5)
+    position = next(p for p in range(other + 1, POSITIONS) if bank_of(p) == 5)
+    bench.accept([Quad(other & 31, other >> 5)])
+    bench.run(6)
+    beat = bench.beats[0][1]
+    assert offer(bench, TileRequest(store=False, position=position, data=0x4D),
+                 quads=[Quad(position & 31, position >> 5, primitive=9)])
+    accepted = bench.edge_number
+    bench.write_back(beat, data=[0x11])
+    bench.run(10)
+    edge, quad_beat = first_edge_of(bench, 9)
+    assert (edge - accepted, quad_beat.data) == (8, [0x4D])
+
+
+def test_store_gives_way_to_beat_in_its_bank():
+    bench = Bench()
+    bench.run(2)
+    other = next(p for p in range(POSITIONS) if bank_of(p) == 3)
+    position = next(p for p in range(other + 1, POSITIONS) if bank_of(p) == 3)
+    bench.packer.tile[position] = 0x5E
+    assert offer(bench, TileRequest(store=True, position=position),
+                 quads=[Quad(other & 31, other >> 5, primitive=10)], tls_rsp_ready=False)
+    accepted = bench.edge_number
+    valid = []
+    for _ in range(8):
+        bench.step(tls_rsp_ready=False)
+        valid.append(bench.packer.outputs["tls_rsp_valid"])
+    assert first_edge_of(bench, 10)[0] - accepted == 5
+    assert valid.index(1) + 1 == 7
+    assert bench.packer.outputs["tls_rsp_data"] == 0x5E
+
+
 def test_tile_requests_accepted_every_second_edge():
     bench = Bench()
     bench.run(2)

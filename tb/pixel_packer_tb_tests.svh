@@ -537,6 +537,19 @@ task automatic wait_response(logic [9:0] pos, logic [255:0] expected, string wha
   fail($sformatf("%s: no response", what));
 endtask
 
+// Edge of the next tile response
+task automatic wait_response_edge(output int edge_seen, input int limit);
+  edge_seen = NEVER;
+  repeat (limit) begin
+    @(tick_done);
+    if (tls_rsp_valid === 1'b1) begin
+      edge_seen = cycle;
+      return;
+    end
+  end
+  fail("no tile response");
+endtask
+
 // Tile load and store against idle positions, quads in flight and quads in the window
 task automatic test_tile();
   treq_t request;
@@ -715,6 +728,110 @@ task automatic test_tile();
   request.store = 1'b1;
   tile_q.push_back(request);
   wait_response(pos, expected, "store after a load at row 0", 40);
+  wait_drain(300);
+
+  // A load to a free position, seen through the reads behind it. The load is
+  // accepted at A and writes at A+3. A quad accepted at A or A+1 is kept out
+  // until then and loads rd_ at A+7 with the loaded row, and a quad accepted
+  // at A-1 is picked while the load is in the pin register, so it goes first
+  // and reads the old row. A store accepted at A+2 answers at A+8 with the
+  // loaded row, and a quad accepted at A then goes after it, at A+9.
+  for (int round = 0; round < 4; round++) begin
+    int offset;
+    int quad_id;
+    int quad_edge;
+    bit with_store;
+    logic [255:0] old_row;
+    offset = (round < 3) ? round - 1 : 0;
+    with_store = round == 3;
+    quad_id = 2500 + round;
+    pos = {5'd9, 5'(20 + round)};
+    wait_drain(300);
+    old_row = shadow[pos];
+    expected = random_row();
+    accept_edge = cycle + 3;
+    request.store = 1'b0;
+    request.pos = pos;
+    request.data = expected;
+    tile_pause = 1'b1;
+    tile_q.push_back(request);
+    if (with_store) begin
+      request.store = 1'b1;
+      tile_q.push_back(request);
+    end
+    send_quads_at(accept_edge + offset, '{make_desc(pos, 4'hf, 10'd1, 24'(quad_id))});
+    wait_cycles(1);
+    tile_pause = 1'b0;
+    if (with_store) begin
+      wait_response_edge(response_edge, 80);
+      if (response_edge != accept_edge + 8 || tls_rsp_data !== expected)
+        fail($sformatf("store behind a load to a free position answered at A+%0d, expected A+8 with the loaded row",
+                       response_edge - accept_edge));
+    end
+    wait_picked(quad_id, 40);
+    if (tile_accept_edges.size() == 0 || tile_accept_edges[tile_accept_edges.size() - 1 - with_store] != accept_edge)
+      fail($sformatf("load to a free position not accepted at A (round %0d)", round));
+    quad_edge = rbeats[beat_of_primitive(quad_id)].arrival - accept_edge;
+    if (offset < 0) begin
+      if (quad_edge != 4 || rbeats[beat_of_primitive(quad_id)].data[0] !== old_row)
+        fail($sformatf("quad picked while the load was in the pin register loaded rd_ at A+%0d, expected A+4 with the old row",
+                       quad_edge));
+    end else if (quad_edge != (with_store ? 9 : 7) || rbeats[beat_of_primitive(quad_id)].data[0] !== expected)
+      fail($sformatf("quad accepted at A+%0d behind a load%s loaded rd_ at A+%0d, expected A+%0d with the loaded row",
+                     offset, with_store ? " and a store" : "", quad_edge, with_store ? 9 : 7));
+  end
+  wait_drain(300);
+
+  // The bank port taken. A write-back landing in the load's bank at A+3 moves
+  // its write to A+4, so the quad behind it loads rd_ at A+8, and a store
+  // behind it instead answers at A+9.
+  for (int round = 0; round < 2; round++) begin
+    int quad_edge;
+    shader_hold = 1'b1;
+    send_quads_at(cycle + 2, '{make_desc(position_in_bank(5, 2 + round), 4'hf, 10'd1, 24'(2550 + 2 * round))});
+    wait_picked(2550 + 2 * round, 40);
+    wait_cycles(4);
+    pos = position_in_bank(5, 9 + round);
+    expected = random_row();
+    accept_edge = cycle + 2;
+    request.store = 1'b0;
+    request.pos = pos;
+    request.data = expected;
+    tile_q.push_back(request);
+    schedule_wb(beat_of_primitive(2550 + 2 * round), accept_edge + 1, '1, 1'b0);
+    if (round == 0) begin
+      send_quads_at(accept_edge, '{make_desc(pos, 4'hf, 10'd1, 24'(2551))});
+      wait_picked(2551, 40);
+      quad_edge = rbeats[beat_of_primitive(2551)].arrival - accept_edge;
+      if (quad_edge != 8 || rbeats[beat_of_primitive(2551)].data[0] !== expected)
+        fail($sformatf("quad behind a load that gave way to a write-back loaded rd_ at A+%0d, expected A+8",
+                       quad_edge));
+    end else begin
+      request.store = 1'b1;
+      tile_q.push_back(request);
+      wait_response_edge(response_edge, 80);
+      if (response_edge != accept_edge + 9 || tls_rsp_data !== expected)
+        fail($sformatf("store behind a load that gave way to a write-back answered at A+%0d, expected A+9",
+                       response_edge - accept_edge));
+    end
+    shader_hold = 1'b0;
+    release_held(0);
+    wait_drain(300);
+  end
+
+  // A beat picked in the cycle after A+1 reads the store's bank at A+3, so the
+  // store reads at A+4 and answers at A+7.
+  pos = position_in_bank(3, 4);
+  accept_edge = cycle + 2;
+  request.store = 1'b1;
+  request.pos = pos;
+  tile_q.push_back(request);
+  send_quads_at(accept_edge, '{make_desc(position_in_bank(3, 11), 4'hf, 10'd1, 24'd2560)});
+  wait_response_edge(response_edge, 40);
+  if (response_edge != accept_edge + 7)
+    fail($sformatf("store that gave way to a beat answered at A+%0d, expected A+7", response_edge - accept_edge));
+  if (rbeats[beat_of_primitive(2560)].arrival != accept_edge + 5)
+    fail("quad in the store's bank not picked in the cycle after A+1");
   wait_drain(300);
 
   // Requests and quads in the window at one position, in the order the pick gives
