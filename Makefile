@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/pixel_packer.toml
 
-.PHONY: all ci lint bench model-test signoff signoff-early own-checks
+.PHONY: all ci lint bench bench-tile-late-broken model-test signoff signoff-early own-checks
 
 all: place
 
@@ -20,6 +20,21 @@ model-test:
 
 bench:
 	tests/run_bench.sh
+
+# A copy of the RTL whose tile port starts a request behind an in-flight quad
+# one cycle late. The random run must fail on the tile port's edges.
+BENCH_TILE_LATE := build/bench_tile_late
+
+bench-tile-late-broken:
+	rm -rf $(BENCH_TILE_LATE)
+	mkdir -p $(BENCH_TILE_LATE)
+	cp -r rtl $(BENCH_TILE_LATE)/rtl
+	patch -s -p1 -d $(BENCH_TILE_LATE) < tests/cases/tile_start_late.patch
+	! BENCH_BUILD=$(BENCH_TILE_LATE) BENCH_RTL=$(BENCH_TILE_LATE)/rtl \
+	  tests/run_bench.sh "+test=random +seed=1" > $(BENCH_TILE_LATE)/bench.log
+	cat $(BENCH_TILE_LATE)/bench.log
+	grep -q '^FAIL test=random,seed=1 ' $(BENCH_TILE_LATE)/bench.log
+	grep -m 3 'tls_req_ready .* expected\|answered at .* expected' '$(BENCH_TILE_LATE)/test=random,seed=1.log'
 
 # Sign-off, whole, at the only level, and the project's own checks of what
 # the command does not measure. Both run to the end; either failing fails.

@@ -3,7 +3,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+# BENCH_BUILD and BENCH_RTL move the build and the RTL elsewhere, and
+# arguments replace the list of runs.
+build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 period_ns=0.769
 runs=(
   "+test=workload"
@@ -19,9 +22,14 @@ runs=(
   "+test=starvation"
 )
 
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
 mkdir -p "$build"
+sed "s#^rtl/#$rtl/#" tb/pixel_packer_tb.f > "$build/files.f"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module pixel_packer_tb -f tb/pixel_packer_tb.f \
+    --top-module pixel_packer_tb -f "$build/files.f" \
     --Mdir "$build/obj" -o pixel_packer_tb > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "build failed"
