@@ -66,7 +66,7 @@ the lane count*.
        entries at the position out of the pick in that cycle, and owns the
        bit alone.
      - Murphi models ``ordering_messages`` and ``pick_pipeline``,
-       ``test=tile``
+       ``test=tile``, ``test=random`` seeds 1 and 2
      - run; models hold, bench passes
    * - DR-5
      - Ring stop could not refuse a flit

@@ -32,8 +32,8 @@ sign-off command's or the project's own checks.
 | Quads per beat L | 4 to 8 | 4 | *Trial synthesis* |
 | Cells | about 82,000 (estimate) | 98,921 at synthesis | `make synth`, RTL f4d9ab5 |
 | Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
-| Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion | sign-off command, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; a second draw 30 of 30, 19 of 20 (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants at commit 5403fcb (second draw with `--seed 2`) |
+| Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion | sign-off command, coverage at commit 70935cf |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; a second draw 30 of 30, 19 of 20 (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants at commit 70935cf (second draw with `--seed 2`) |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns | flow, `3_place_timing.rpt` |
@@ -117,6 +117,7 @@ command.
 | Four-state reset, RTL and synthesized netlist | `make four-state four-state-netlist` | a clock gate without its reset term, a gate held closed |
 | Final netlist equal to the RTL | `make equivalence-final` | (synthesized netlist: `make equivalence-broken`) |
 | Read and write latency of every bank | bench, `test=latency` | mutants |
+| Tile request edges and pick exclusion in every run | bench, `test=random`, `test=tile` | `make bench-tile-late-broken`: a tile port that starts a request behind an in-flight quad one cycle late (`tests/cases/tile_start_late.patch`) |
 | Hand-off views there and consistent with the netlist (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing |
 
 The design is one flat level, so flat timing across a hierarchy does not
@@ -136,11 +137,15 @@ These gaps stand with the sign-off above and are not covered by any run:
   `scan_en` at 0 and leaves the scan outputs out.
 - One set of RC rules serves the slow and the fast corner, so the two SPEF
   views carry the same values.
-- The testbench checks the held tile request's pick exclusion and the start
-  edges of a request behind an in-flight quad exactly only in directed cases
-  (`test=tile`). Random traffic is checked by the rules alone. A load's SRAM
-  write is not visible at the ports, and its edge is checked only through a
-  store queued behind it in the waiting case, not when the position is free.
+- Every run of the testbench follows the tile requests through their stages
+  and checks the held request's pick exclusion, the start and access edges of
+  a request behind an in-flight quad or a busy bank port, `tls_req_ready` and
+  the store responses exactly, in `test=random` (seeds 1 and 2) as in
+  `test=tile`. A load's SRAM write is not visible at the ports, so its edge is
+  checked only through the reads behind it (a quad kept out until the write, a
+  store queued behind it), directed in `test=tile` and wherever random traffic
+  has them. A load that no read follows has its edge unchecked, and `tls_idle`
+  is checked to be low while a request is held, not to rise at a given edge.
 - The Murphi models have no pin register stage for tile requests.
 - Mutant 105 of the second mutant draw survives. It is equivalent at the
   ports, as `signoff/pending` explains.
