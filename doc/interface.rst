@@ -419,7 +419,9 @@ Tile load/store port (north)
 A request is accepted at an edge at which ``tls_req_valid`` and
 ``tls_req_ready`` are high. A load writes the whole row, with no mask. A store
 reads the row and returns it as a response. Loads have no response. Store
-responses come in request order, and a response is held, with its index and
+responses come in request order. A response is on the port from the third edge
+after the store's SRAM read, unless an earlier response is still waiting, and
+it is held, with its index and
 data stable, until an edge at which ``tls_rsp_ready`` is high. ``tls_rsp_index``
 and ``tls_rsp_data`` hold their values while ``tls_rsp_valid`` is low, once a
 response has been sent.
@@ -428,18 +430,24 @@ A request starts only in a cycle in which its position is not in flight, and
 takes the position for itself until its access is done. A load gives the
 position back at the edge at which it writes the SRAM, a store at the edge at
 which the SRAM reads the row, not when the response is taken. Requests start
-one at a time, in the order they were accepted. A started access waits for a
-cycle in which its bank's port is free (of beats for a store, of write-backs for
-a load), so under unbroken traffic in one bank its wait has no bound.
+one at a time, in the order they were accepted. A started access is made at
+the second edge after its start cycle, or at the first later edge at which its
+bank's port is free. A load gives way at an edge at which a write-back writes a
+row of its bank (the write at W+2, with a zero mask too, but not for a dropped
+slot). A store gives way at an edge at which a beat reads its bank, and a beat
+reads the tile buffer at the second rising edge after its pick cycle. Under
+unbroken traffic in one bank the wait therefore has no bound.
 
 An accepted request is registered at the pins and moves on at the next edge to
-the held request, where it waits for its position. While one request waits
-there, one more can be accepted and stays in the pin register.
+the held request, where it waits for its position. A started request stays in
+the held stage until its access is made, and while one request waits or is
+started there, one more can be accepted and stays in the pin register. That one
+moves on at the edge of the access.
 ``tls_req_ready`` is low while the pin register holds a request, and so in the
 cycle after every accepting edge. At most one request is accepted every two
 cycles, which is also the rate at which requests can start. ``tls_req_ready``
 is low as well while four stores are open (accepted and their response not yet
-taken). For a request accepted at edge A whose position is not in flight and
+taken), and high in every other cycle out of reset. For a request accepted at edge A whose position is not in flight and
 whose bank port is free, the ports and the tile buffer see:
 
 .. list-table::
@@ -481,6 +489,30 @@ W). With the bank port free, the ports and the tile buffer see:
    * - E+5
      - A store's response is on the port, if no earlier response is still
        waiting
+
+A load's SRAM write is seen at the ports through the reads of its position
+that follow it. Once the request has left the pin register, no quad at its
+position is picked until its access is made, so the first quad there that was
+not picked while the request was still in the pin register is picked at the
+earliest in the cycle after the write edge, and its ``rd_data`` holds the
+loaded row. A store behind the load reads the loaded row as well. For a load
+accepted at edge A whose position and bank port are free, with the write at
+A+3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request at the same position
+     - Seen at the ports
+   * - Quad accepted at A or A+1
+     - Picked at the earliest in the cycle after A+3, ``rd_`` registers loaded
+       at A+7 with the loaded row
+   * - Quad picked in the cycle after A, while the load is in the pin register
+     - Goes first, and the load waits for its write-back as above
+   * - Store accepted at A+2
+     - Moves on and starts in the cycle after A+3, reads at A+5 and has the
+       loaded row on the port at A+8. A quad waiting at the position is then
+       picked at the earliest in the cycle after A+5.
 
 ``tls_idle`` is high in a cycle only if, at the edge that began it, nothing was
 held in the west input register, the window, the in-flight positions (quads
@@ -525,8 +557,10 @@ that writes the entry. Where requests meet:
      - The request waits until the quad's write-back is written, then starts.
        A store returns the written row.
    * - Tile request and a quad in the window at one position
-     - The order is free. The engine must wait for ``tls_idle`` to separate
-       them.
+     - A quad picked while the request is still in the pin register goes
+       first, and the request waits for its write-back. Every other quad
+       goes after the request and reads its result. The engine can't see the
+       pick, so it must wait for ``tls_idle`` to separate them.
    * - Tile store and a beat reading one bank
      - The beat reads first. The store reads in a later cycle.
    * - Tile load and a write-back writing one bank

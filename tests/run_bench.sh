@@ -3,8 +3,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# BENCH_BUILD, BENCH_FILES and BENCH_RTL move the build, the file list and
+# the RTL elsewhere, BENCH_JOBS sets the build threads, and arguments
+# replace the list of runs.
 build=${BENCH_BUILD:-build/bench}
 files=${BENCH_FILES:-tb/pixel_packer_tb.f}
+rtl=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
 period_ns=0.769
 runs=(
@@ -26,8 +30,9 @@ if [ $# -gt 0 ]; then
 fi
 
 mkdir -p "$build"
+sed "s#^rtl/#$rtl/#" "$files" > "$build/files.f"
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module pixel_packer_tb -f "$files" \
+    --top-module pixel_packer_tb -f "$build/files.f" \
     --Mdir "$build/obj" -o pixel_packer_tb > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "build failed"
