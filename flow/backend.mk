@@ -102,11 +102,14 @@ HANDOFF_MODES := func shift
 HANDOFF_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_RCX_INDEX := 0
 
-# The timing views take the flow's constraints without the input drivers:
-# a driver on the clock port would be counted into every arc of the view.
+# The timing views take the flow's constraints without the input drivers.
+# The router's views are tables over the slew at every pin, the clock pins
+# included, so the top's own drivers set the arcs; written with the drivers,
+# the views came out the same. Leaving them out keeps a driver's delay out of
+# every arc.
 HANDOFF_SDC := $(HANDOFF_WORK)/pixel_packer_views.sdc
-HANDOFF_FLOW = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
-  HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=eco
+HANDOFF_FLOW = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
+  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=eco
 
 handoff: eco
 	$(MAKE) --no-print-directory handoff-views
@@ -123,6 +126,8 @@ handoff-views:
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) \
 	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	  $(PYTHON) scripts/handoff_view_derates.py --sdc $(HANDOFF_SDC) $(HANDOFF_WORK)/pixel_packer_$${corner}_underated.lib \
+	    $(HANDOFF_DIR)/pixel_packer_$$corner.lib || exit 1; \
 	done
 
 # Every view there, its ports and pins those of the netlist, the supplies on
@@ -147,3 +152,4 @@ check-handoff-bad:
 	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/fast_as_slow fast_as_slow
 	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/fast_as_slow > $(HANDOFF_BAD)/fast_as_slow.log
 	grep '^FAIL corners: fast .* is not faster than slow' $(HANDOFF_BAD)/fast_as_slow.log
+

@@ -25,4 +25,6 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-write_timing_model -library_name pixel_packer_$view_corner [file join $::env(HANDOFF_DIR) pixel_packer_$view_corner.lib]
+# The router keeps the derates in the view's checks but leaves them out of
+# its delay and clock tree arcs; backend.mk puts them in afterwards.
+write_timing_model -library_name pixel_packer_$view_corner [file join $::env(HANDOFF_WORK) pixel_packer_${view_corner}_underated.lib]
