@@ -153,3 +153,49 @@ check-handoff-bad:
 	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/fast_as_slow > $(HANDOFF_BAD)/fast_as_slow.log
 	grep '^FAIL corners: fast .* is not faster than slow' $(HANDOFF_BAD)/fast_as_slow.log
 
+# Each port's worst setup and hold slack, or each clock's earliest and latest
+# register arrival, of a top around the timing view against the flat block
+# (hand-off netlist and SPEF), at each corner and in each mode, one session
+# each. The top's constraints are the modes' own, applied at its ports.
+HANDOFF_COMPARE := $(abspath build/backend/handoff_compare)
+HANDOFF_COMPARE_TOP := $(HANDOFF_COMPARE)/pixel_packer_top.v
+# Bounds that ignore clock latency, which the view cannot carry
+HANDOFF_BOUND_PORTS := core_rst_n ring_rst_n
+COMPARE_FLOW = $(HANDOFF_FLOW) COMPARE_TOP=$(HANDOFF_COMPARE_TOP)
+COMPARE_PORTS = $(PYTHON) scripts/handoff_compare.py $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+  $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --bound ,$(HANDOFF_BOUND_PORTS)) --listed flow/handoff_listed.txt
+
+.PHONY: handoff-compare handoff-compare-bad
+
+handoff-compare:
+	rm -rf $(HANDOFF_COMPARE)
+	mkdir -p $(HANDOFF_COMPARE)
+	$(PYTHON) scripts/handoff_top.py $(HANDOFF_DIR)/pixel_packer.v --design pixel_packer --top pixel_packer_top \
+	  -o $(HANDOFF_COMPARE_TOP)
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    for kind in flat top; do \
+	      sdc=$(abspath constraints/pixel_packer_$$mode.sdc); \
+	      test $$kind = flat || sdc=$(abspath tests/cases/handoff_top_$$mode.sdc); \
+	      $(COMPARE_FLOW) CORNERS=$$corner COMPARE_KIND=$$kind COMPARE_SDC=$$sdc \
+	        COMPARE_CSV=$(HANDOFF_COMPARE)/$${kind}_$${corner}_$$mode.csv \
+	        COMPARE_ARRIVAL=$(HANDOFF_COMPARE)/arrival_$${corner}_$$mode.tcl \
+	        run RUN_SCRIPT=$(abspath flow/handoff_compare.tcl) RUN_LOG_NAME_STEM=compare_$${kind}_$${corner}_$$mode \
+	        > $(HANDOFF_COMPARE)/$${kind}_$${corner}_$$mode.log 2>&1 || { tail -5 $(HANDOFF_COMPARE)/$${kind}_$${corner}_$$mode.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	$(COMPARE_PORTS) --dir $(HANDOFF_COMPARE) --summary $(HANDOFF_COMPARE)/summary.csv | tee $(HANDOFF_COMPARE)/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The comparison must refuse a top whose slack at one port moved by 5 ps
+HANDOFF_COMPARE_BAD := $(BACKEND_CHECKS)/handoff_compare_bad
+
+handoff-compare-bad:
+	rm -rf $(HANDOFF_COMPARE_BAD)
+	$(PYTHON) tests/cases/handoff_port_moved.py $(HANDOFF_COMPARE) $(HANDOFF_COMPARE_BAD) --corner slow --mode func \
+	  --port rd_credit
+	! $(PYTHON) scripts/handoff_compare.py --corner slow --mode func $(addprefix --bound ,$(HANDOFF_BOUND_PORTS)) \
+	  --listed flow/handoff_listed.txt --dir $(HANDOFF_COMPARE_BAD) --summary $(HANDOFF_COMPARE_BAD)/summary.csv \
+	  > $(HANDOFF_COMPARE_BAD)/compare.log
+	grep '^  unexplained: rd_credit hold' $(HANDOFF_COMPARE_BAD)/compare.log

@@ -1,0 +1,85 @@
+# Top around one pixel_packer timing view, functional mode (ps, fF)
+
+# Clocks
+set core_period 769
+set ring_period 5000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_propagated_clock [all_clocks]
+
+# Scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports *]
+
+# Derates of the drivers. The view holds the block's own in every arc, so
+# its cell is left out.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */pixel_packer]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */pixel_packer]
+
+# Port budgets count from the mean clock arrival at the block's registers,
+# which lies inside the view. block_arrival(CLOCK,early|late) gives it from
+# the flat block at this corner, counted from the clock's edge at the top's
+# port, so the driver of the clock port is in it.
+proc port_budget {kind clock max ports} {
+    set early $::block_arrival($clock,early)
+    set late $::block_arrival($clock,late)
+    if {$kind eq "in"} {
+        set_input_delay -clock $clock -max [expr {$late + $max}] $ports
+        set_input_delay -clock $clock -min $early $ports
+    } else {
+        set_output_delay -clock $clock -max [expr {$max - $early}] $ports
+        set_output_delay -clock $clock -min [expr {-$late}] $ports
+    }
+}
+
+# West, quad input
+port_budget in core_clk 300 [get_ports {quad_valid[*] quad_desc[*]}]
+port_budget out core_clk 300 [get_ports quad_ready]
+
+# East, read port
+port_budget in core_clk 290 [get_ports rd_credit]
+port_budget out core_clk 290 [get_ports {rd_valid rd_wave[*] rd_lane[*] rd_last rd_state[*] rd_slot_valid[*] rd_coverage[*] rd_position[*] rd_primitive[*] rd_data[*]}]
+
+# East, write-back port
+port_budget in core_clk 290 [get_ports {wb_valid wb_wave[*] wb_lane[*] wb_slot_valid[*] wb_data[*] wb_mask[*]}]
+port_budget out core_clk 290 [get_ports wb_ready]
+
+# North, tile load/store
+port_budget in core_clk 390 [get_ports {tls_req_valid tls_req_store tls_req_index[*] tls_req_data[*] tls_rsp_ready}]
+port_budget out core_clk 390 [get_ports {tls_req_ready tls_rsp_valid tls_rsp_index[*] tls_rsp_data[*] tls_idle}]
+
+# West, register ring
+port_budget in ring_clk [expr {0.4 * $ring_period}] [get_ports {ring_in_valid ring_in_data[*]}]
+port_budget out ring_clk [expr {0.4 * $ring_period}] [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Scan, chains 0 to 31 on core_clk and chain 32 on ring_clk
+set core_scan_in [list scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+port_budget in core_clk [expr {0.4 * $core_period}] [get_ports $core_scan_in]
+port_budget out core_clk [expr {0.4 * $core_period}] [get_ports $core_scan_out]
+port_budget in ring_clk [expr {0.4 * $ring_period}] [get_ports {scan_in[32]}]
+port_budget out ring_clk [expr {0.4 * $ring_period}] [get_ports {scan_out[32]}]
+
+# Both resets are asynchronous at the port, so hold does not apply. Their
+# bound to the first synchronizer stage is the block's (Integration notes).
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 500
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# Register ring handshake, unrelated clocks
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
