@@ -10,6 +10,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set kind $::env(COMPARE_KIND)
 set arrival_file $::env(COMPARE_ARRIVAL)
 
+# Views of the cells, and of the block at the top
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+if {$kind ne "flat"} {
+  lappend lefs [file join $::env(HANDOFF_DIR) pixel_packer.lef]
+}
+foreach lef $lefs {
+  read_lef $lef
+}
+
 if {$kind eq "flat"} {
   read_verilog [file join $::env(HANDOFF_DIR) pixel_packer.v]
   link_design pixel_packer
