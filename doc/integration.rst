@@ -70,10 +70,10 @@ A few things to know when using them:
   misses at the top.
 * The timing views come from the flow's constraints, which are the ``func``
   mode's with ``scan_en`` left free and its setup not timed, so they hold the
-  scan paths at the core clock as well. The input drivers are left out, since
-  a driver on the clock port would be counted into every arc. The 5% derates
-  of the block (10% on the register files) are inside the arcs, so the top
-  should not derate the block's arcs again.
+  scan paths at the core clock as well. The block's 5% derates (10% on the
+  register files) are inside every arc, checks and delays alike, so the top
+  should not derate the block's arcs again. *Timing views at the top* below
+  says how each kind of port is treated and what the views cannot carry.
 * The kit has one set of extraction rules, so both SPEF files hold the same
   values.
 * The SDC files source the sign-off command's ``sdc.tcl``, which places
@@ -143,6 +143,158 @@ The neighbour's share of each port path, counted from the mean clock arrival:
 Every port is registered right at its pins. The block's own share, and how it
 follows from the period, is in *Specification*, section *Budgets*. Ports are
 timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+
+Timing views at the top
+-----------------------
+
+Each corner's Liberty view describes the block as one cell. Its setup and
+hold checks and its clock-to-output arcs are tables over the slew at the pin
+and at the clock pin (0 to 320 ps), and over the load at outputs, so the top's
+own drivers and wires pick the value. No driver's delay is inside the view.
+The views are written without the specification's drivers. Written with them,
+or with a 100 ps input transition on every input, they came out the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port kind
+     - In the view
+     - At the top
+   * - Data inputs
+     - setup and hold checks against each clock that captures them, over the
+       pin's and the clock pin's slew; the pin capacitance is the pin's wire
+       and the input pins on it, without the specification's 4 fF
+     - the top's driver into that capacitance, plus its own load, sets the
+       pin's slew, and its delay counts at the top only
+   * - ``core_clk``, ``ring_clk``
+     - no driver; every arc counts from the clock pin, and the clock tree arcs
+       (``min_clock_tree_path``, ``max_clock_tree_path``) give the earliest and
+       latest register clock arrival inside the block, over the clock pin's
+       slew
+     - the top's driver and tree to the clock pin add to every arc, and the
+       top balances its tree against the clock tree arcs
+   * - ``core_rst_n``, ``ring_rst_n``
+     - setup checks only, against both clocks, with the clock latency inside
+       them
+     - the reset bound in the table below
+   * - ``scan_en``
+     - hold checks only, since the flow's constraints do not time its setup
+     - held by case analysis in both modes
+   * - Outputs
+     - clock-to-output arcs, early and late, over the clock pin's slew and the
+       load
+     - the load is the top's, the specification's 4 fF at the comparison
+
+The budgets count from the mean clock arrival at the block's registers,
+which lies inside the view. A top gives its input and output delays from the
+arrival at the block's reference register (the register whose arrival is
+nearest the mean), counted from the clock edge at the block's clock port with
+the specification's driver on it. The layout of commit faecf5d gives these
+figures (``make handoff-compare``, ``arrival_*.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, early
+     - Slow, late
+     - Fast, early
+     - Fast, late
+   * - ``core_clk``
+     - 288.1 ps
+     - 331.8 ps
+     - 188.1 ps
+     - 216.6 ps
+   * - ``ring_clk``
+     - 119.3 ps
+     - 137.8 ps
+     - 74.8 ps
+     - 86.1 ps
+
+An input's maximum delay adds the budget to the late figure and its minimum
+delay is the early one. An output's maximum delay counts from the early
+figure and its minimum from the late one, as
+``tests/cases/handoff_top_func.sdc`` does.
+
+Some bounds of the block's constraints cannot be carried by Liberty. The
+router leaves exceptions with ``-through`` or ``-to`` out of the view, and a
+bound that ignores clock latency cannot be written as a check that has the
+block's clock latency inside it. These are all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Paths
+     - Value
+     - Reason
+     - What the top does
+   * - ``set_max_delay -ignore_clock_latency``, with
+       ``set_false_path -hold``
+     - from ``core_rst_n`` and ``ring_rst_n`` to the first stage of their
+       two-stage synchronizers, in both modes
+     - 500 ps from the block's pin
+     - asynchronous resets, whose wire to the first stage must be well inside
+       a core cycle, and for which hold means nothing
+     - keeps its own delay to the pin, beyond a ``BUFx2_ASAP7_75t_R`` driving
+       it, within what the block leaves: 429 ps (``core_rst_n``) and 406 ps
+       (``ring_rst_n``) at the slow corner, 466 and 455 ps at the fast one.
+       The 500 ps bound applied to the view reads 67 to 104 ps too much
+       slack, because the view's check holds the clock latency to the first
+       stage.
+   * - ``set_max_delay -ignore_clock_latency -from ring_clk -to core_clk``
+       and the reverse, with ``set_false_path -hold`` both ways
+     - the register ring handshake between the ring stop and the
+       configuration registers, inside the block
+     - 769 ps, one core cycle, in both modes
+     - the held address and data must settle before the synchronized request
+       or acknowledge selects them
+     - nothing: apart from the resets and ``scan_en``, no port reaches
+       registers of both clocks, so these bounds are met in the block's own
+       sign-off and never reach the top
+   * - ``set_case_analysis`` on ``scan_en``
+     - every path through it
+     - 0 in ``func``, 1 in ``shift``
+     - the scan enable is a static mode pin
+     - holds it the same way. Its setup is timed in neither mode, nor in the
+       view, so a top that switches it while the clocks run must bound it
+       itself.
+
+The port budgets' own ``-reference_pin`` is a third thing the view cannot
+carry. The flat block credits the part of the clock path that each output's
+launch register shares with the reference register (clock reconvergence
+pessimism removal), which no top can see, since the neighbour's register
+shares no clock path inside the block. At a top, the outputs therefore read
+that credit worse than the flat block in the router's timer: 9.8 to 29.3 ps
+at the slow corner and 5.5 to 20.4 ps at the fast one. OpenROAD, in which the
+sign-off command times the block, counts an output's maximum delay from the
+reference register's late arrival instead and gives no credit, so there the
+flat outputs read 18.5 to 44.9 ps better than at the top (slow corner). At a
+top, ``tls_rsp_data[227]`` and ``tls_rsp_data[185]`` miss their setup budget
+by 2.38 and 0.66 ps at the slow corner in ``func``, which the block's
+sign-off does not show, so at a top those two bits leave the load/store
+engine up to 2.4 ps less than the 390 ps of the north tile port.
+
+The top times scan shift with the same view, under the ``shift`` mode's
+constraints at its own ports (both clocks at 10 ns, 40% budgets, ``scan_en``
+at 1). Case analysis on ``scan_en`` does not reach inside the view, whose
+arcs hold the functional and the scan paths alike, so a shift-mode view is
+not needed. Its hold checks are those of the functional mode.
+
+``make handoff-compare`` times a top that instantiates the view, with the
+budgets, drivers and loads of each mode at its ports, against the flat block
+timed from the hand-off netlist and SPEF, at both corners and in both modes.
+Each comparison is in ``build/backend/handoff_compare/``, and the run record
+*Hand-off timing views against the flat block* gives the figures. Apart from
+the output credit above and the reset bounds, every port agrees within 2 ps,
+except inputs whose wire inside the block is long (6 to 20 fF, at
+``quad_desc`` and ``wb_data`` mostly). Liberty gives that wire to the top as a
+lumped capacitance, so the top's driver sees the whole of it and the pin
+another slew, and 93 such inputs at the slow corner and 131 at the fast one
+read up to 7.9 ps worse at setup and 7.6 ps better at hold. The setup of
+``quad_valid[0]`` and ``quad_valid[1]`` reads 3.3 ps better at the slow
+corner, for a cause not found (``flow/handoff_listed.txt``). The clock tree
+arcs agree with the flat block's register arrivals within 0.2 ps.
 
 Power
 -----

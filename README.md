@@ -90,6 +90,7 @@ supply, macro clock balance and the ECO's timing reference*).
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make final`, `make eco` | clock tree, routing, GDS, and the scripted timing ECO, whose layout is the one handed off |
 | `make handoff` | the ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode) and their check; `make handoff-views` writes them from the ECO's results without running it |
+| `make handoff-compare` | a top around each corner's timing view against the flat block, port by port, in both modes (`build/backend/handoff_compare/`) |
 | `make signoff` | the whole sign-off and the project's own checks (`make own-checks`) |
 | `make routed-images` | pictures of the routed layout |
 | `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
@@ -118,6 +119,7 @@ command.
 | Final netlist equal to the RTL | `make equivalence-final` | (synthesized netlist: `make equivalence-broken`) |
 | Read and write latency of every bank | bench, `test=latency` | mutants |
 | Hand-off views there and consistent with the netlist (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing |
+| Timing views within 2 ps of the flat block at every port, or a named cause (not run by `make signoff`) | `make handoff-compare` | one port's hold moved by 5 ps (`make handoff-compare-bad`) |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -144,7 +146,13 @@ These gaps stand with the sign-off above and are not covered by any run:
 - The Murphi models have no pin register stage for tile requests.
 - Mutant 105 of the second mutant draw survives. It is equivalent at the
   ports, as `signoff/pending` explains.
-- The hand-off Liberty leaves out the crossing bounds (exceptions with `-to`),
-  and reads hold at some input ports 4 to 6 ps short because it is written
-  without input drivers. The hand-off SDC files source the sign-off command's
-  SDC helper.
+- The hand-off Liberty cannot carry the reset bounds, which ignore clock
+  latency, nor the flat block's credit for the clock path that an output's
+  launch register shares with the budgets' reference register (5.5 to 29.3
+  ps); *Integration* lists both. Inputs with a long wire inside the block read
+  up to 7.9 ps off at a top, and two inputs 3.3 ps for a cause not found
+  (`make handoff-compare`). Without the flat block's credit, two bits of
+  `tls_rsp_data` miss their setup budget at a top by up to 2.38 ps at the
+  slow corner; the sign-off command, whose timer counts output budgets from
+  the reference register's late arrival, reads them 44 ps better. The hand-off
+  SDC files source the sign-off command's SDC helper.
