@@ -6,10 +6,11 @@ were thought to read hold 4 to 6 ps short at some inputs because they are
 written without the specification's drivers. This record times a top around
 each view against the flat block, port by port, at both corners and in both
 modes. The layout is that of a clean checkout of commit faecf5d (``make
-eco``), copied and given ``make handoff-views handoff-compare`` at commit 0de16a0. The flat block is the hand-off netlist with its
-own hand-off SPEF and the modes' constraints; the top instantiates the view
-and applies the same budgets, drivers and loads at its ports, counting the
-budgets from the flat block's reference register arrival.
+eco``), copied and given ``make handoff-views handoff-compare`` at commit
+0de16a0. The flat block is the hand-off netlist with its own hand-off SPEF
+and the modes' constraints. The top instantiates the view and applies the
+same budgets, drivers and loads at its ports, counting the budgets from the
+flat block's reference register arrival.
 
 Drivers and derates
 -------------------
@@ -36,7 +37,7 @@ cells.
 Comparison
 ----------
 
-.. list-table:: Worst difference, top less flat, over ports without a named cause (ps)
+.. list-table:: Worst difference, top less flat, over all ports but the outputs and the resets (ps)
    :header-rows: 1
 
    * - Corner, mode
@@ -111,8 +112,9 @@ The ports further off than 2 ps, by cause:
 Without that credit, two outputs of the north tile port miss their setup
 budget at the slow corner in ``func`` at the top: ``tls_rsp_data[227]`` by
 2.38 ps and ``tls_rsp_data[185]`` by 0.66 ps, where the flat block gives
-+14.18 and +15.49 ps. Every other port meets its budget at the top, with at
-least 8.99 ps of setup (slow) and 12.26 ps of hold (fast, ``ring_in_data[12]``).
++14.18 and +15.49 ps. Every other port meets its budget at the top, the
+next being ``tls_rsp_data[184]`` with 1.77 ps of setup (slow); the least hold
+is 12.26 ps (fast, ``ring_in_data[12]``).
 
 The shift mode gives the same holds and the same classes as the functional
 mode, with the one view per corner and the shift constraints at the top.
@@ -140,8 +142,9 @@ What was not checked
 --------------------
 
 The top has no wires of its own and no SPEF, so the top's driver sees the
-view's pin capacitance alone. The comparison ran in the router's timer only;
-the sign-off command was not run on the views. The views' pulse width and
+view's pin capacitance alone. The whole comparison ran in the router's timer,
+and in OpenROAD only at the slow corner in ``func``; the sign-off command was
+not run on the views. The views' pulse width and
 minimum period arcs, their capacitance and transition limits and the register
 files' internal timing were not compared. Both SPEF files hold the same
 values, so the fast corner repeats the slow corner's wires.
