@@ -152,7 +152,8 @@ hold checks and its clock-to-output arcs are tables over the slew at the pin
 and at the clock pin (0 to 320 ps), and over the load at outputs, so the top's
 own drivers and wires pick the value. No driver's delay is inside the view.
 The views are written without the specification's drivers. Written with them,
-or with a 100 ps input transition on every input, they came out the same.
+or with a 100 ps input transition on every input, the views of both corners
+came out the same.
 
 .. list-table::
    :header-rows: 1

@@ -105,8 +105,8 @@ HANDOFF_RCX_INDEX := 0
 # The timing views take the flow's constraints without the input drivers.
 # The router's views are tables over the slew at every pin, the clock pins
 # included, so the top's own drivers set the arcs; written with the drivers,
-# the views came out the same. Leaving them out keeps a driver's delay out of
-# every arc.
+# the views of both corners came out the same. Leaving them out keeps a
+# driver's delay out of every arc.
 HANDOFF_SDC := $(HANDOFF_WORK)/pixel_packer_views.sdc
 HANDOFF_FLOW = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
   HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=eco

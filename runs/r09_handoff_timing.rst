@@ -16,8 +16,8 @@ Drivers and derates
 -------------------
 
 Written with the drivers, without them, or with a 100 ps input transition on
-every input, the views came out the same. Their checks and arcs are tables
-over each pin's slew, so the drivers were not the cause. The cause was the
+every input, the views of both corners came out the same. Their checks and
+arcs are tables over each pin's slew, so the drivers were not the cause. The cause was the
 derates. The router keeps the block's 5% derates in the views' setup and hold
 checks but leaves them out of the clock-to-output and clock tree arcs, while
 *Integration* told the top not to derate the block again. A top that did as
