@@ -90,6 +90,7 @@ supply, macro clock balance and the ECO's timing reference*).
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make final`, `make eco` | clock tree, routing, GDS, and the scripted timing ECO, whose layout is the one handed off |
 | `make handoff` | the ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, plain SDC per mode and corner, pin and macro tables) and their check; `make handoff-views` writes them from the ECO's results without running it |
+| `make handoff-compare` | a top around each corner's timing view against the flat block, port by port, in both modes (`build/backend/handoff_compare/`) |
 | `make signoff` | the whole sign-off and the project's own checks (`make own-checks`) |
 | `make routed-images` | pictures of the routed layout |
 | `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
@@ -120,6 +121,7 @@ command.
 | Bank read data used only after a read, not from a holding macro output | bench, `test=random,seed=1,macro_strict` | `make bench-strict-broken`: read data taken from the held macro output |
 | Tile request edges and pick exclusion in every run | bench, `test=random`, `test=tile` | `make bench-tile-late-broken`: a tile port that starts a request behind an in-flight quad one cycle late (`tests/cases/tile_start_late.patch`) |
 | Hand-off views there and consistent with the netlist, SDC that reads alone, pin and macro tables (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing, an SDC that sources the sign-off helper, a pin table short of a pin, a macro table short of a macro |
+| Timing views within 2 ps of the flat block at every port, or a named cause (not run by `make signoff`) | `make handoff-compare` | one port's hold moved by 5 ps (`make handoff-compare-bad`) |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -164,10 +166,16 @@ These gaps stand with the sign-off above and are not covered by any run:
   tile port take a bank's read data only in the cycle after the edge at
   which the register loads a granted read's row. The sign-off command's proof cuts the macros
   out and cannot show this, so the mutant stays listed in `signoff/pending`.
-- The hand-off Liberty leaves out the crossing bounds (exceptions with `-to`),
-  and reads hold at some input ports 4 to 6 ps short because it is written
-  without input drivers. The hand-off SDC files count the port budgets from
-  the mean register clock arrival, where sign-off counts them from the late
+- The hand-off Liberty cannot carry the reset bounds, which ignore clock
+  latency, nor the flat block's credit for the clock path that an output's
+  launch register shares with the budgets' reference register (5.5 to 29.3
+  ps); *Integration* lists both. Inputs with a long wire inside the block read
+  up to 7.9 ps off at a top, and two inputs 3.3 ps for a cause not found
+  (`make handoff-compare`). Without the flat block's credit, two bits of
+  `tls_rsp_data` miss their setup budget at a top by up to 2.38 ps at the
+  slow corner; the sign-off command, whose timer counts output budgets from
+  the reference register's late arrival, reads them 44 ps better.
+- The hand-off SDC files count the port budgets from the mean register clock arrival, where sign-off counts them from the late
   or early arrival of the register nearest it, so they read more input slack
   at the block than sign-off did (21.9 ps at SS on `make handoff-views` of a
   clean checkout of commit faecf5d, see *Integration notes*).
