@@ -1820,6 +1820,7 @@ module pixel_packer_tb;
   endfunction
 
   `include "pixel_packer_tb_tests.svh"
+  `include "pixel_packer_tb_tile_pins.svh"
 
   initial begin
     int unsigned seed;
@@ -1838,6 +1839,7 @@ module pixel_packer_tb;
       "random": test_random();
       "close": test_close();
       "tile": test_tile();
+      "tile_pins": test_tile_pins();
       "ordering": test_ordering();
       "ring": test_ring();
       "latency": test_latency();

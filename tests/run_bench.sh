@@ -13,6 +13,7 @@ runs=(
   "+test=random +seed=2"
   "+test=close"
   "+test=tile"
+  "+test=tile_pins"
   "+test=ordering"
   "+test=ring"
   "+test=latency"
