@@ -287,20 +287,21 @@ with two threads not always the shortest.
        1 moves in from the pin register. The registered bit and pick exclusion
        are made for position 0, so in the next cycle a window quad at position
        1 is picked and the second load starts at position 1 as well
-     - None reproduces the trace. "Requests and quads in the window at one
-       position" has the move at a granting edge with quads waiting, and with
-       the fault in the RTL it stops on the window's check
-       ``hold_match_current`` (see below)
+     - ``test=tile_pins``: two loads back to back, the first to a free
+       position, and a quad at the second load's position that enters the
+       window, or is unblocked there, around the edge at which the first load
+       is granted. The quad must read the loaded row, or else the load must
+       land after the quad's write-back (see below)
    * - Pipeline ``FAULT=9`` (request size)
      - ``tls_req_ready`` stays low while the pin register holds a request
      - A load waits held behind a picked quad, a second load waits in the pin
        register, ``tls_req_ready`` is high again from the edge after that
        accept, and a third load accepted at the next edge overwrites the
        second
-     - None reproduces the trace, which needs a third request offered while
-       the second waits in the pin register. The RTL's check
-       ``ready_when_empty`` fails as soon as ``tls_req_ready`` is high with the
-       pin register full (see below)
+     - ``test=tile_pins``: a load held behind an in-flight quad, a store
+       waiting in the pin register and a third request offered. The third
+       must be accepted only at E+3, after the store moves on, and both
+       responses must come in order with the right rows (see below)
    * - Pipeline ``SHADER_BEATS=1``
      - Shader buffer as deep as the longest open wave
      - Deadlock: the open wave's closing beat has no credit, because the shader
@@ -308,20 +309,43 @@ with two threads not always the shortest.
      - A shader that returns credits only after a wave's last beat, with one
        credit fewer than the beats of a wave
 
-Faults 8 and 9 were also put, one at a time, into a copy of the RTL of commit
-9e86cd8 (outside the repository), and the testbench was run with
-``+test=tile``, seed 1. Fault 8, ``hold_next_position`` chosen by
-``hold_valid | access_valid``, stopped at 3,442 ns on ``hold_match_current``.
-That check can fail only where a request moves in at a granting edge while
-quads wait in the window, and the first such case in the test is "Requests and
-quads in the window at one position". Fault 9, ``tls_req_ready``
-loaded from ``~request_accept`` in place of ``~request_valid_next``, stopped at
-354 ns on ``ready_when_empty``. So both faults are caught by the RTL's own
-checks, but neither trace is reproduced by a case. The fault 8 case holds the
-credits, so the pick and start in one cycle of the model's trace do not happen
-there. A case that shows them sends a request to a free position and, back to
-back, a request to a second position at which a quad waits in the window with
-a credit free. The quad must be picked only after the second request's access.
+Faults 8 and 9 are also written as patches of the RTL's tile port,
+``tests/cases/held_lookup_at_grant.patch`` (``hold_next_position`` taken from
+the held register while ``hold_valid | access_valid``, so also at a granting
+edge) and ``tests/cases/ready_from_accept.patch`` (``tls_req_ready`` loaded
+from ``~request_accept`` in place of ``~request_valid_next``). Each was applied
+to a copy of the RTL and the testbench of commit 2ed3181 was run with
+``+test=tile_pins``, once as it is and once with ``+verilator+noassert``, which
+turns the RTL's own checks off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - With the RTL's checks
+     - Without them, the testbench
+   * - 8
+     - Stops at 224 ns on the in-flight map's ``tile_start_of_clear_bit``,
+       in the first round, where the second load starts while the quad picked
+       ahead of it holds the position
+     - 26 errors. In that round ``tls_idle`` is high while the quad is not
+       yet written back. In the model's trace (quad entering at A+3) and with
+       the blocked quad cleared at A+3, the quad reads the row from before the
+       load, and the store after the drain returns the quad's write-back in
+       place of the loaded row, which both the scoreboard and the case's own
+       order check report
+   * - 9
+     - Stops at 696 ns on ``ready_when_empty``, in the third case
+     - 8 errors. The third request is accepted at A+4, two edges after the
+       store that waits in the pin register, which is then lost. Its
+       response never comes, the response seen has another index, and
+       ``TILE_STORES`` reads one short
+
+With the RTL as it is, the quad that enters the window at the edge at which
+the second load moves in, or is unblocked there, loads the ``rd_`` registers
+at A+9 with the loaded row. One that enters or is unblocked at A+2, while the
+load still waits in the pin register, is picked first and the load waits for
+its write-back. In the third case the third request is accepted at E+3.
 
 The last run shows a condition on the shader. A wave can be 16 beats of one
 quad (15 and an empty closing beat when it closes early), and the packer needs a
