@@ -60,7 +60,6 @@
       "+test=random +seed=2",
       "+test=close",
       "+test=tile",
-      "+test=tile_pins",
       "+test=ordering",
       "+test=ring",
       "+test=latency",

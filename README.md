@@ -146,11 +146,14 @@ These gaps stand with the sign-off above and are not covered by any run:
   `make model` checks more than one tile request only with two quads (three
   requests), and the model leaves out store responses and the store limit on
   `tls_req_ready`. Its faults 8 and 9 are reproduced by `test=tile_pins`
-  (*Ordering model*, "Counterexamples"), but only by hand: the patches that put
-  them into the RTL (`tests/cases/held_lookup_at_grant.patch`,
-  `tests/cases/ready_from_accept.patch`) have no make target, because each
-  needs a bench build of about four minutes. With the RTL's own assertions on,
-  each fault stops the run on one of them before any testbench check fails.
+  (*Ordering model*, "Counterexamples"), which `make bench` runs. The sign-off
+  command's bench check takes at most 12 runs, so `design.json` does not list
+  it yet. The patches that put the faults into the RTL
+  (`tests/cases/held_lookup_at_grant.patch`,
+  `tests/cases/ready_from_accept.patch`) were applied by hand and have no make
+  target, because each needs a bench build of about four minutes. With the
+  RTL's own assertions on, each fault stops the run on one of them before any
+  testbench check fails.
 - Mutant 105 of the second mutant draw survives. It holds one bank's
   `read_pending` at 1, so that bank's read data registers load from the
   macros at every edge. The kit's timing view and model of the register file
