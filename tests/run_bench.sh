@@ -17,6 +17,7 @@ runs=(
   "+test=random +seed=2"
   "+test=close"
   "+test=tile"
+  "+test=tile_pins"
   "+test=ordering"
   "+test=ring"
   "+test=latency"
