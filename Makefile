@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/pixel_packer.toml
 
-.PHONY: all ci lint bench bench-tile-late-broken model-test signoff signoff-early own-checks
+.PHONY: all ci lint bench bench-tile-late-broken bench-tile-pins-broken model-test signoff signoff-early own-checks
 
 all: place
 
@@ -53,6 +53,22 @@ bench-tile-late-broken:
 	cat $(BENCH_TILE_LATE)/bench.log
 	grep -q '^FAIL test=random,seed=1 ' $(BENCH_TILE_LATE)/bench.log
 	grep -m 3 'tls_req_ready .* expected\|answered at .* expected' '$(BENCH_TILE_LATE)/test=random,seed=1.log'
+
+# Copies of the RTL with the Murphi pipeline model's faults 8 and 9 in the tile
+# port. With the RTL's own assertions off, the testbench must fail each.
+BENCH_TILE_PINS := build/bench_tile_pins
+TILE_PINS_FAULTS := held_lookup_at_grant ready_from_accept
+
+bench-tile-pins-broken:
+	rm -rf $(BENCH_TILE_PINS)
+	for fault in $(TILE_PINS_FAULTS); do \
+	  mkdir -p $(BENCH_TILE_PINS)/$$fault && cp -r rtl $(BENCH_TILE_PINS)/$$fault/rtl && \
+	  patch -s -p1 -d $(BENCH_TILE_PINS)/$$fault < tests/cases/$$fault.patch && \
+	  { ! BENCH_BUILD=$(BENCH_TILE_PINS)/$$fault BENCH_RTL=$(BENCH_TILE_PINS)/$$fault/rtl \
+	    tests/run_bench.sh "+test=tile_pins +verilator+noassert" > $(BENCH_TILE_PINS)/$$fault/bench.log; } && \
+	  grep -q '^FAIL test=tile_pins' $(BENCH_TILE_PINS)/$$fault/bench.log && \
+	  echo "$$fault: tile_pins fails" || exit 1; \
+	done
 
 # Sign-off, whole, at the only level, and the project's own checks of what
 # the command does not measure. Both run to the end; either failing fails.

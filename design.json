@@ -57,16 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=close",
       "+test=tile",
+      "+test=tile_pins",
       "+test=ordering",
       "+test=ring",
       "+test=latency",
       "+test=reset",
       "+test=waves",
       "+test=starvation",
-      "+test=random +seed=1 +macro_strict"
+      "+test=random +seed=2 +macro_strict"
     ]
   },
   "spec": "doc/interface.rst",

@@ -161,7 +161,7 @@ task automatic test_tile_pins();
       || last_accept(0) != accept_edge + 2)
     fail($sformatf("%0d of three requests accepted behind a quad in flight, the last at %0d, expected two at A=%0d and A+2",
                    tile_accept_edges.size() - accepted, last_accept(0), accept_edge));
-  if (tls_rsp_valid === 1'b1 || stores.size() != tile_accept_edges.size() - accepted - 1)
+  if (tls_rsp_valid === 1'b1 || open_stores.size() != tile_accept_edges.size() - accepted - 1)
     fail("store answered while the load ahead of it waits for a quad");
 
   write_edge = cycle + 2;

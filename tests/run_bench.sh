@@ -14,7 +14,6 @@ period_ns=0.769
 runs=(
   "+test=workload"
   "+test=random +seed=1"
-  "+test=random +seed=2"
   "+test=close"
   "+test=tile"
   "+test=tile_pins"
@@ -24,7 +23,7 @@ runs=(
   "+test=reset"
   "+test=waves"
   "+test=starvation"
-  "+test=random +seed=1 +macro_strict"
+  "+test=random +seed=2 +macro_strict"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -118,8 +118,9 @@ command.
 | Four-state reset, RTL and synthesized netlist | `make four-state four-state-netlist` | a clock gate without its reset term, a gate held closed |
 | Final netlist equal to the RTL | `make equivalence-final` | (synthesized netlist: `make equivalence-broken`) |
 | Read and write latency of every bank | bench, `test=latency` | mutants |
-| Bank read data used only after a read, not from a holding macro output | bench, `test=random,seed=1,macro_strict` | `make bench-strict-broken`: read data taken from the held macro output |
+| Bank read data used only after a read, not from a holding macro output | bench, `test=random,seed=2,macro_strict` | `make bench-strict-broken`: read data taken from the held macro output |
 | Tile request edges and pick exclusion in every run | bench, `test=random`, `test=tile` | `make bench-tile-late-broken`: a tile port that starts a request behind an in-flight quad one cycle late (`tests/cases/tile_start_late.patch`) |
+| Tile pin register: held lookups at a granting edge, ready while a request waits | bench, `test=tile_pins` | `make bench-tile-pins-broken`: the Murphi pipeline model's faults 8 and 9 in the tile port |
 | Hand-off views there and consistent with the netlist, SDC that reads alone, pin and macro tables (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing, an SDC that sources the sign-off helper, a pin table short of a pin, a macro table short of a macro |
 | Timing views within 2 ps of the flat block at every port, or a named cause (not run by `make signoff`) | `make handoff-compare` | one port's hold moved by 5 ps (`make handoff-compare-bad`) |
 
@@ -153,19 +154,18 @@ These gaps stand with the sign-off above and are not covered by any run:
   `make model` checks more than one tile request only with two quads (three
   requests), and the model leaves out store responses and the store limit on
   `tls_req_ready`. Its faults 8 and 9 are reproduced by `test=tile_pins`
-  (*Ordering model*, "Counterexamples"), which `make bench` runs. The sign-off
-  command's bench check takes at most 12 runs, so `design.json` does not list
-  it yet. The patches that put the faults into the RTL
+  (*Ordering model*, "Counterexamples"), a run of the bench in `make bench`
+  and in the sign-off command's bench check. `make bench-tile-pins-broken`
+  puts each fault into a copy of the RTL's tile port
   (`tests/cases/held_lookup_at_grant.patch`,
-  `tests/cases/ready_from_accept.patch`) were applied by hand and have no make
-  target, because each needs a bench build of about four minutes. With the
-  RTL's own assertions on, each fault stops the run on one of them before any
-  testbench check fails.
+  `tests/cases/ready_from_accept.patch`) and requires that run to fail with
+  the RTL's own assertions off. With them on, each fault stops the run on one
+  of them before any testbench check fails.
 - Mutant 105 of the second mutant draw survives. It holds one bank's
   `read_pending` at 1, so that bank's read data registers load from the
   macros at every edge. The kit's timing view and model of the register file
   do not make its output hold without a read, so the bench has a strict
-  macro run (`test=random,seed=1,macro_strict`) in which the output is random
+  macro run (`test=random,seed=2,macro_strict`) in which the output is random
   at every edge without a read and on a read of the row written at the same
   edge. The mutant survives that run too, because the read crossbar and the
   tile port take a bank's read data only in the cycle after the edge at
