@@ -226,6 +226,8 @@ Write path, counted from the edge that accepts ``wb_valid`` and ``wb_ready``:
 Read latency is therefore 4 cycles and write latency 3, against limits of 6 and
 4, and every bank has the same stages, so the latency does not depend on the
 bank. A spare cycle, if one is ever needed, is added to every bank alike.
+The testbench measures both latencies in every bank (``test=latency``), and
+finds 4 and 3 cycles in all eight.
 
 The wave table lookup has a cycle of its own. Done in the same cycle as the
 crossbar (decode, 64-to-1 selection, slot compare, fan-out to 288 legs per slot,
@@ -382,6 +384,15 @@ remaining 20 ps are kept for the macros' clock pins, whose load is known only
 from the typical-only view. Both limits apply at every corner, and the
 insertion and skew script checks them after the tree is built.
 
+The routed layout measures 368.6 ps of insertion and 55.4 ps of skew at SS,
+289.5 and 49.0 ps at TT, and 249.5 and 47.1 ps at FF (``make
+check-clock-tree`` in the whole sign-off of commit 034a65d, and again on the
+same layout of commit faecf5d). That leaves 11.4 ps of the insertion limit
+and 4.6 ps of the skew limit at SS, where the plan kept 40 ps and 20 ps.
+The frozen die is 153 by 306 um rather than the plan's 142 by 284, so the
+middle lies 76 + 153 = 229 um from the entry and the far corner another 230
+um, 459 um in all against the planned 426.
+
 ``ring_clk`` is asynchronous to ``core_clk`` and clocks only the ring stop. A
 register access crosses to the core by a four-phase request and acknowledge
 handshake with two-stage synchronizers, and its address and data are held
@@ -414,6 +425,13 @@ test enable is ``scan_en``. There are 33 chains, 32 on ``core_clk`` of at most
 apart because the two clocks are asynchronous. In the ``shift`` mode both
 clocks run at 100 MHz. The scan ports are declared in the RTL with their
 outputs tied low until the chains are stitched.
+
+The frozen netlist has 19,014 flops. The stitching orders the ``core_clk``
+flops into the 32 core chains by location and the ``ring_clk`` flops into the
+33rd, and the longest chain has 590 flops against the limit of 650 (the
+floorplan check on the placement of commit faecf5d, and ``make
+scan-shift-check``, which shifts through all 33 chains of the final netlist
+of commit 034a65d without a mismatch).
 
 Floorplan
 ---------
@@ -537,8 +555,13 @@ Pins and tracks at L = 8:
      - 5,176
      - 10%
 
-The east pins need both layers at every second track. At L = 4 the east edge
-has 2,369 pins and would use 46% of the slots.
+The east pins need both layers at every second track. At L = 4, the size
+that was built, the east edge has 2,369 pins. On the frozen die's 306.18 um
+edge M4 has 6,378 tracks and M6 4,784, so every second track gives 3,189 and
+2,392 slots. The routed layout of commit faecf5d puts 1,355 east pins on M4
+(42% of its slots) and 1,014 on M6 (42%), one pin every 0.128 um along the
+color and depth groups (pin table of ``make handoff-views``, see *Integration
+notes*, "East pins").
 
 RTL freeze and frozen outline
 -----------------------------
