@@ -140,9 +140,22 @@ The neighbour's share of each port path, counted from the mean clock arrival:
    * - Scan, in shift
      - 40% of 10 ns
 
-Every port is registered right at its pins. The block's own share, and how it
-follows from the period, is in *Specification*, section *Budgets*. Ports are
-timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+Every output leaves the block from a register, and most inputs reach a
+register at the pins through buffers alone. Seven inputs have logic before
+their first register: ``quad_valid``, ``wb_valid``, ``wb_slot_valid``,
+``rd_credit``, ``tls_req_valid``, ``tls_rsp_ready`` and ``ring_in_valid``.
+``tls_rsp_ready`` also drives the enable of the tile port's response clock
+gate, whose clock comes about 105 ps before the registers' mean, so that path
+has the least time inside the block. The neighbours must keep exactly to the
+outside shares above on these inputs, because no time is left to borrow on
+``quad_valid`` in particular (15 ps of setup slack at SS in sign-off). The
+block's own share, how it follows from the period, and the time each of
+these paths leaves are in *Specification*, section *Budgets*. Ports are timed
+with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+
+``scan_en`` fans out through a buffer tree to the scan enable of every scan
+flop and the test enable of every clock gate. It is held at 0 in the
+``func`` mode and timed only in the ``shift`` mode.
 
 Power
 -----

@@ -608,7 +608,8 @@ Budgets
 Each port's budget is split between the neighbour (outside) and the block
 (inside). The inside figure is the clock period less the outside share and the
 21 ps setup uncertainty. Budgets count from the mean clock arrival at the
-registers, and every port is registered right at its pins.
+registers. Every output is driven from a register, and most inputs reach a
+register at the pins through buffers alone.
 
 .. list-table::
    :header-rows: 1
@@ -641,6 +642,83 @@ registers, and every port is registered right at its pins.
 The north port has the least inside, because the load/store engine is far away
 and takes the largest outside share. The tile port therefore sits in the
 north-east corner right under its pins.
+
+Seven inputs have logic before their first register, so their paths inside
+the block are longer than a wire to a pin register. The table gives, for the
+worst path of each, the time left after the port's arrival (the outside
+share and the port's driver) up to the required time at the path's end, the
+time the path uses of it, and the setup slack at SS. The figures are those
+of the ECO's layout built by ``make eco`` from a clean checkout of commit
+faecf5d, timed on the flow's extraction (``make margins``) and by the
+sign-off command (``signoff run --release``) on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Logic before the first register
+     - Inside, ps
+     - Left, ps
+     - Used, ps
+     - Slack, flow
+     - Slack, sign-off
+   * - ``quad_valid`` (8 bits)
+     - the rank of each slot among the valid slots, added to the window's
+       pointer and decoded into the slot's column (``slot_column``), up to 8
+       cells; the AND with ``quad_ready`` into the pin register
+     - 448
+     - 366
+     - 360
+     - +6.7
+     - +15.0
+   * - ``wb_valid``, ``wb_slot_valid``
+     - the AND with ``wb_ready`` and the reset before ``port_slot_valid``,
+       1 or 2 cells
+     - 458
+     - 351
+     - 240
+     - +111.3
+     - +118.2
+   * - ``rd_credit``
+     - the reset gate before ``credit_in``
+     - 458
+     - 347
+     - 233
+     - +113.8
+     - +123.9
+   * - ``tls_req_valid``
+     - the AND with ``tls_req_ready`` into the ready register and the
+       request capture, 3 cells
+     - 358
+     - 248
+     - 195
+     - +53.3
+     - +55.2
+   * - ``tls_rsp_ready``
+     - the response queue's pop, which is the enable of the response clock
+       gate (``u_tile_port.u_response_gate``) and the next ``tls_rsp_valid``
+     - 358
+     - 143
+     - 96
+     - +46.6
+     - +46.6
+   * - ``ring_in_valid``
+     - the reset gate before ``in_valid``
+     - 2,979
+     - 2,905
+     - 101
+     - +2,804
+     - +2,805
+
+The response clock gate hangs at the first level of the tree, and its clock
+arrives at 208 ps at SS, against 313 ps at the reference register of the
+budgets, so its enable is due about 105 ps earlier than a register's data.
+``quad_valid`` has the least slack of every path in the block in sign-off.
+Every one of these paths meets setup, so no RTL change is needed for them,
+but none of the neighbours may take more than its outside share there.
+``scan_en`` reaches the scan enables of the flops and the test enables of the
+605 clock gates through buffers; it is constant in the functional mode, and
+the shift mode times it at 10 ns.
 
 The design is flat, with no child blocks, so the sign-off's check of flat
 timing across a hierarchy does not apply to it.
