@@ -147,3 +147,30 @@ check-handoff-bad:
 	$(PYTHON) tests/cases/handoff_bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD)/fast_as_slow fast_as_slow
 	! $(CHECK_HANDOFF) --dir $(HANDOFF_BAD)/fast_as_slow > $(HANDOFF_BAD)/fast_as_slow.log
 	grep '^FAIL corners: fast .* is not faster than slow' $(HANDOFF_BAD)/fast_as_slow.log
+
+# Where the margin of the ECO's layout lies: port paths, setup by class,
+# clock sinks, global route use and the hold buffers of each stage. The
+# sign-off command's timing tables are added where SIGNOFF_TIMING names the
+# timing folder of a run on the same layout.
+MARGINS_DIR := $(abspath build/margins)
+MARGIN_STAGES := base/4_cts base/5_1_grt base/5_route base/6_final eco/6_final
+SIGNOFF_TIMING ?=
+
+.PHONY: margins
+margins: check-clock-tree
+	mkdir -p $(MARGINS_DIR)
+	MARGINS_DIR=$(MARGINS_DIR) $(STOCK_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/margins.tcl) \
+	  RUN_LOG_NAME_STEM=margins
+	for stage in $(MARGIN_STAGES); do \
+	  name=$$(echo $$stage | tr / _); \
+	  gcells=$$(test $$stage = base/5_1_grt && echo $(MARGINS_DIR)/gcells_$$name.tsv); \
+	  MARGINS_STAGE_DB=$(FLOW_WORK)/results/asap7/pixel_packer/$$stage.odb \
+	    MARGINS_HOLD_TABLE=$(MARGINS_DIR)/hold_buffers_$$name.tsv MARGINS_GCELL_TABLE=$$gcells \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(abspath flow/margins_stage.tcl) \
+	    > $(MARGINS_DIR)/stage_$$name.log || exit 1; \
+	done
+	$(PYTHON) scripts/margins.py --dir $(MARGINS_DIR) --def $(FLOW_ECO_RESULTS)/6_final.def \
+	  --macro-lef $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef --clock-logs $(BACKEND_CHECKS)/clock_tree \
+	  $(if $(SIGNOFF_TIMING),--signoff-timing $(abspath $(SIGNOFF_TIMING))) \
+	  --image $(MARGINS_DIR)/congestion.png > $(MARGINS_DIR)/margins.rst
+	@echo "Margin tables in $(MARGINS_DIR)/margins.rst"
