@@ -200,6 +200,16 @@ that decided something is named in the last column.
      - 0
      - 18,794 (sign-off)
      - *Slew drivers in the ECO*
+   * - Margins of the signed-off layout, rebuilt from a clean checkout
+     - f4d9ab5 (flow faecf5d)
+     - ECO, GDS; hold repair trials to global route and on the ECO
+     - +3.8 (flow); sign-off +15.0
+     - 0 (flow)
+     - +29.9 SS, +11.8 FF
+     - 15 layer gcells over capacity (no repair)
+     - 0
+     - 11,076 hold buffers of 134,351 cells
+     - *Margins of the signed-off layout*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a whole run
 ends; the file in this folder is that output, from the whole run of commit
