@@ -113,7 +113,8 @@ Global route
 .. image:: images/r09_congestion.png
    :width: 40%
 
-The picture shows each gcell's use of M2 to M7 together, from blue under
+The picture, written by ``make margins`` (scripts/margins.py), shows each
+gcell's use of M2 to M7 together, from blue under
 40% through green, yellow and red at 90% to dark red when full, with the
 macros in white. M2 to M4 over the macros are left out, since the register
 file blocks them. The ECO's incremental route left the stored gcell use as
@@ -401,13 +402,14 @@ route (between trials A and B); that was not run.
 What would be tried next is the port paths, 3,479 buffers in trial B. The
 write-back and quad inputs meet setup by 109 to 134 ps, so their pin
 registers could take their clock about 30 ps earlier, one level higher on
-the tree as the macros are hung, which takes two buffers a bit off at the
-cost of setup they do not need. The tile request inputs keep only 30 ps and
-should stay as they are. The scan buffers that remain (1,029) sit on hops
-between flops of different leaves, and a restitch after the tree by leaf
-would remove most of them, since a hop within one leaf meets hold with no
-buffer (11.8 ps on ``u_window.older_same_position[4]`` to
-``u_window.hold_block[3]``).
+the tree as the macros are hung. That should take about two buffers a bit
+off at the cost of setup they do not need. The tile request inputs keep only
+30 ps and would stay as they are. The remaining scan buffers (1,029 in trial
+B at global route) should mostly be hops whose two flops' clocks part early
+in the tree, since a hop within one leaf meets hold with no buffer (11.8 ps
+from ``u_window.older_same_position[4]`` to ``u_window.hold_block[3]``, both
+on one leaf buffer). Stitching the chains again by leaf after the tree would
+then remove most of them. Neither was measured here.
 
 What was not checked: the trials are one draw each, on this netlist only.
 Trial A was judged at global route alone, and trials A and C were not run
