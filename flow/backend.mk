@@ -1,6 +1,7 @@
 # Final layout, ECO and clock and threshold checks of pixel_packer; included by flow/flow.mk
 
 -include tools/layout_backend.mk
+-include tools/layout_eco.mk
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/pixel_packer/eco

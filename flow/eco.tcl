@@ -79,7 +79,12 @@ repair_design -slew_margin 10 -verbose
 # tile port's inputs, so setup is repaired with a small margin.
 repair_timing -setup -setup_margin 5 -verbose
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Options of the router's own for hold repair come from tools/. With them it
+# buffers only the ends under the margin, where it also padded ends that met
+# it, 2,420 buffers on the layout of faecf5d (run record *Margins of the
+# signed-off layout*).
+set hold_options [expr {[env_var_exists_and_non_empty ECO_HOLD_TOOL_ARGS] ? $::env(ECO_HOLD_TOOL_ARGS) : {}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
 
 # Hold buffers can leave slow edges behind them: sign-off found two pins at
 # 0.329 ns against the 0.32 ns limit after the first ECO, so slew is repaired

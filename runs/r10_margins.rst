@@ -110,7 +110,7 @@ is a crossbar select register in the middle region.
 Global route
 ------------
 
-.. image:: images/r09_congestion.png
+.. image:: images/r10_congestion.png
    :width: 40%
 
 The picture, written by ``make margins`` (scripts/margins.py), shows each
