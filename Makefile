@@ -70,14 +70,33 @@ bench-tile-pins-broken:
 	  echo "$$fault: tile_pins fails" || exit 1; \
 	done
 
+# Block power by group and pictures of the static drop, from the power and IR
+# tables of a sign-off run (SIGNOFF_OUT). The sign-off adds the
+# specification's 1.5 mW to each register file's Liberty power.
+SIGNOFF_OUT ?= build/signoff/pixel_packer
+POWER_DIR := build/power
+DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
+
+.PHONY: power-figures
+power-figures:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv --macro-mw 1.5 | tee $(POWER_DIR)/groups.txt; \
+	  exit $${PIPESTATUS[0]}
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv --die $(DIE_SIZE) --bin 1 --scale 2 -o $(POWER_DIR)/ir_vdd.png
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground --die $(DIE_SIZE) --bin 1 --scale 2 -o $(POWER_DIR)/ir_vss.png
+
 # Sign-off, whole, at the only level, and the project's own checks of what
 # the command does not measure. Both run to the end; either failing fails.
 OWN_CHECKS := four-state four-state-netlist check-place scan-shift-check check-clock-tree \
   check-vt-share check-routed equivalence-final
 
+# SIGNOFF_BARS=--release applies the release bars in the same run, which then
+# judges every check of a plain run and fails on any open item.
+SIGNOFF_BARS ?=
+
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_BARS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -212,3 +212,94 @@ the lane count*.
      - Registered ``tls_idle`` on the north edge.
      - ``test=reset``, ``test=tile``
      - run; bench passes
+
+Findings after sign-off
+-----------------------
+
+The signed-off layout was then examined for what its sign-off did not show.
+These findings come from that work, not from a review of the plan, and each
+has its test or run like the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 22 8 26 14 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covering test or run
+     - Run
+   * - C-1
+     - Outline not frozen
+     - Die and core were sized from the synthesized area on every build, so
+       a new netlist or ECO would move the frozen outline.
+     - serious
+     - The die and core are values of the layout settings, and the sizing
+       script only reports the utilization they give.
+     - floorplan check, ``check-floorplan-bad`` (a die one site wider)
+     - run; 152.982 x 306.180 um, 55.5% at the floorplan (CI)
+   * - C-2
+     - Tile request edges checked only by rules in random traffic
+     - A tile port that starts a request behind an in-flight quad one cycle
+       late passed every random run.
+     - serious
+     - The bench follows each tile request through its stages in every run
+       and checks the exclusion, start, access and response edges exactly.
+     - ``test=random``, ``test=tile``, ``make bench-tile-late-broken``
+     - run; the late start fails the random run
+   * - C-3
+     - A load's write edge unchecked at a free position
+     - Interface left the order of a load at a free position and a quad
+       behind it unstated, so a late write was not seen.
+     - minor
+     - Interface gives the edges of the reads behind the load, and the
+       bench checks them.
+     - ``test=tile``
+     - run; bench passes. A load that no read follows stays unchecked.
+   * - C-4
+     - No pin register stage in the pipeline model
+     - A held lookup made for the wrong request at a granting edge, or
+       ready rising while a request waits, could not be shown.
+     - serious
+     - The pipeline model has the tile port's pin register and held
+       lookups, with faults 8 and 9.
+     - ``make model``, ``test=tile_pins``, ``make bench-tile-pins-broken``
+     - run; both faults give counterexamples and fail the bench
+   * - C-5
+     - Mutant 105 argued on the project's own macro model
+     - The kit's views do not make the register file hold its output
+       without a read.
+     - minor
+     - A strict macro run drives the output to random data at every edge
+       without a read; the mutant still survives, so it is equivalent at the
+       ports under the kit's views too.
+     - ``test=random,seed=2,macro_strict``, ``make bench-strict-broken``
+     - run; mutant listed in ``signoff/pending``
+   * - C-6
+     - Not every port registered at its pins
+     - 18 inputs reach logic before their first register, and
+       ``tls_rsp_ready`` a clock gate's enable.
+     - minor
+     - Documents corrected; every such path holds with slack, so the RTL
+       stands.
+     - ``make margins``, sign-off slack
+     - run; ``quad_valid`` +15.0 ps at SS in sign-off
+   * - C-7
+     - Hold repair pads ends that already meet the margin
+     - The ECO added 2,420 hold buffers for 10 ends under the margin.
+     - minor
+     - The ECO repairs only ends under the margin.
+     - run record *Margins of the signed-off layout*, whole sign-off
+     - run; 8 hold buffers in the ECO
+   * - C-8
+     - Hand-off views not true at the ports
+     - The Liberty views left the derates out of their delay and clock tree
+       arcs, and the SDC sourced the sign-off command's helper.
+     - serious
+     - Derates scaled into the arcs, plain SDC per mode and corner, a
+       comparison of each port with the flat block.
+     - ``make check-handoff``, ``make handoff-compare``
+     - run; every port within 2 ps or with a named cause; two
+       ``tls_rsp_data`` bits miss by up to 2.4 ps at a top

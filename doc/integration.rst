@@ -5,163 +5,36 @@ The pixel packer is one flat hard block between the rasterizer on its west
 edge, the shader core on its east edge and the tile load/store engine on its
 north edge. These notes are for the shader-core owner and for chip
 integration. The ports and their protocols are in *Interface*, and the design
-behind the figures below is in *Specification*.
+behind the figures below is in *Specification*. We call R1 the layout of a
+clean checkout of commit faecf5d built by ``make eco``, on which the sign-off
+command ran with ``--release``.
 
-Deliverables
-------------
+What the neighbours must do
+---------------------------
 
-The views are those of the layout after the timing ECO, which is the one that
-is signed off. ``make handoff`` runs the ECO and then writes them into
-``build/handoff/``; ``make handoff-views`` writes them again from the ECO's
-results as they stand.
+In normal operation the block relies on its neighbours for the following.
 
-.. list-table::
-   :header-rows: 1
+* The rasterizer offers quads on ``quad_valid`` and ``quad_desc`` and keeps
+  to 300 ps of each cycle outside the block. ``quad_valid`` passes logic
+  before its first register and keeps only about 15 ps of setup slack inside
+  the block, so no time can be borrowed there.
+* The shader core registers the read and write-back ports at its own west
+  edge in the order of the east pins (*East pins* below) and keeps to 290 ps
+  outside the block. It returns one ``rd_credit`` for every beat, without
+  waiting for the rest of the wave, and writes back every lane exactly once,
+  a discarded quad with a zero mask.
+* The tile load/store engine keeps to 390 ps outside the block on the north
+  port. It stores a tile only after the tile's last quad was accepted and it
+  has then seen ``tls_idle`` high. At a top timed from the Liberty views, two
+  bits of ``tls_rsp_data`` leave it up to 2.4 ps less (*Timing views at the
+  top*).
+* Chip integration clocks the neighbours' port registers at the block's mean
+  register clock arrival (*Clocks*), merges the register files' layout into
+  the GDS, where they are empty cells, feeds the block from its M8 and M9
+  straps, and counts each register file as *Power* below says until the
+  SRAMs have a power model.
 
-   * - Item
-     - Contents
-     - Made by
-   * - GDS
-     - routed layout of ``pixel_packer``
-     - ``make handoff``, ``build/handoff/pixel_packer.gds``
-   * - LEF
-     - outline, pins, every used layer blocked over the outline, and the
-       supply straps on M8 and M9 as the ``VDD`` and ``VSS`` pins
-     - ``make handoff``, ``build/handoff/pixel_packer.lef``
-   * - Liberty
-     - timing views of the block, one per corner
-     - ``make handoff``, ``build/handoff/pixel_packer_slow.lib`` and
-       ``pixel_packer_fast.lib``
-   * - Netlist
-     - routed gate-level netlist with scan stitched, without fill, decap or
-       tap cells
-     - ``make handoff``, ``build/handoff/pixel_packer.v``
-   * - SPEF
-     - parasitics of the routed block, one per corner
-     - ``make handoff``, ``build/handoff/pixel_packer_slow.spef`` and
-       ``pixel_packer_fast.spef``
-   * - SDC
-     - one per mode (``func``, ``shift``) and corner (``slow``, ``fast``),
-       plain SDC that reads alone, with the mean register clock arrival of
-       the corner written into every port delay
-     - ``make handoff``, ``build/handoff/pixel_packer_MODE_CORNER.sdc``,
-       written by ``scripts/handoff_sdc.tcl`` from ``constraints/``
-   * - Pin table
-     - every signal pin of the routed layout with its direction, edge,
-       group, layer, centre in um and place along its edge, beside its
-       place in the planned order
-     - ``make handoff``, ``build/handoff/pixel_packer_pins.csv``, read from
-       the final DEF by ``scripts/handoff_tables.py``
-   * - Macro table
-     - the 32 register files with bank, macro number, contents (``color``
-       or ``depth_stencil``), lower-left corner in um and orientation
-     - ``make handoff``, ``build/handoff/pixel_packer_macros.csv``, from the
-       same script
-   * - Floorplan scripts
-     - outline, shelves, east zone, pin placement and power grid
-     - ``flow/floorplan_*.tcl``
-   * - East-edge pin order
-     - order of the east pins
-     - ``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from the
-       synthesized netlist's ports (``make pin-order``)
-   * - SRAM power assumption
-     - 1.5 mW per macro, 48 mW for the 32 macros
-     - this note
-
-``make check-handoff`` holds the views to each other: every view is there,
-the LEF's signal pins, each Liberty's pins and each SPEF's ports are the
-netlist's ports, the supply pins lie on M8 and M9, the GDS has the LEF's
-outline, and the fast view's clock to output is shorter than the slow one's.
-Every SDC in the folder must hold standard SDC commands and object queries
-only, with no ``source``, no procedure of its own or of a helper, and no Tcl
-variable, and each SDC of a mode and corner is read alone by ``sta`` on the
-hand-off netlist with that corner's kit libraries, where any warning (such as
-an object that matches nothing) or error fails it. The pin table must list
-every port of the netlist exactly once, inside the outline and in the planned
-order of its edge, and the macro table the netlist's 32 register files, one
-for each bank and macro number.
-
-A few things to know when using them:
-
-* The register file macros are empty cells in the GDS, because the kit has
-  no layout for them. Chip assembly must merge in their layout.
-* Each corner's timing view is written in a session with only that corner
-  loaded, on that corner's extracted parasitics. With both corners loaded
-  the fast view would take the slow corner's clock to output and hide hold
-  misses at the top.
-* The timing views come from the flow's constraints, which are the ``func``
-  mode's with ``scan_en`` left free and its setup not timed, so they hold the
-  scan paths at the core clock as well. The block's 5% derates (10% on the
-  register files) are inside every arc, checks and delays alike, so the top
-  should not derate the block's arcs again. *Timing views at the top* below
-  says how each kind of port is treated and what the views cannot carry.
-* The kit has one set of extraction rules, so both SPEF files hold the same
-  values.
-* The SDC files count each port budget from the mean clock arrival of the
-  block's registers at their corner, as the sign-off command's helper does,
-  but with the mean written in as a number. Each input delay is the budget
-  plus the mean, each output delay the budget minus it, so an output delay
-  can be negative. The files set propagated clocks. We call R1 the layout
-  of a clean checkout of commit faecf5d built by ``make eco``. Its means,
-  measured by ``flow/handoff_arrival.tcl`` on the hand-off parasitics in
-  ``make handoff-views``, are the same in both modes:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Clock
-       - Slow
-       - Fast
-     * - ``core_clk``
-       - 309.956 ps
-       - 202.341 ps
-     * - ``ring_clk``
-       - 128.581 ps
-       - 80.476 ps
-
-* Sign-off itself times the ports against the register nearest the mean,
-  named as ``-reference_pin``, and takes that register's late arrival for
-  the latest input and its early arrival for the earliest. In R1 these are
-  21.9 ps after and before the mean for ``core_clk`` at the slow corner, and
-  14.2 ps at the fast corner. Timed with the hand-off SDC, the block
-  therefore reads that much more input slack than sign-off gave it. At the
-  outputs sign-off credits the clock path that the launching register shares
-  with the reference register, so there the two readings differ by a few
-  picoseconds either way.
-
-The SRAM figure is an estimate, because the SRAMs have no power model. Chip
-power and IR analysis should use the same figure until a model exists.
-
-Clocks
-------
-
-``core_clk`` enters at the south end of the west edge. Its insertion delay
-inside the block is at most 380 ps and its skew at most 60 ps at every corner
-(340 ps and 40 ps planned), so that the block stays balanced with the shader
-core. The port budgets below count from the mean clock arrival at the block's
-registers, so the shader core's and the load/store engine's port registers
-should see their clock at about the same time.
-
-``ring_clk`` (200 MHz) is asynchronous to ``core_clk`` and needs no balancing.
-In the ``shift`` mode both clocks run at 100 MHz.
-
-Resets
-------
-
-The block's resets reach beyond it, and the neighbours must follow these
-rules:
-
-* ``core_rst_n`` also resets the shader's side of the read and write-back
-  ports and the load/store engine's side of the north port. The shader drops
-  its beats, credits and wave IDs.
-* The shader returns its initial credits only after it has seen ``wb_ready``
-  high.
-* ``ring_rst_n`` resets the ring master and every ring stop together, and the
-  master sends its first flit no earlier than 4 ring cycles after reset.
-* The load/store engine stores a tile only after its last quad was accepted
-  and it has then seen ``tls_idle`` high.
-
-The minimum reset lengths are in *Interface*, section *Clocks and resets*.
+After a reset the neighbours follow the rules in *Resets*.
 
 Port budgets
 ------------
@@ -200,6 +73,22 @@ with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
 ``scan_en`` fans out through a buffer tree to the scan enable of every scan
 flop and the test enable of every clock gate. It is held at 0 in the
 ``func`` mode and timed only in the ``shift`` mode.
+
+Clocks
+------
+
+``core_clk`` enters at the south end of the west edge. Its insertion delay
+inside the block is at most 380 ps and its skew at most 60 ps at every corner
+(340 ps and 40 ps planned), so that the block stays balanced with the shader
+core. R1 measures 368.6 ps and 55.4 ps at SS, 289.5 and 49.0 ps at TT and
+249.5 and 47.1 ps at FF (``make check-clock-tree``). The port budgets count
+from the mean clock arrival at the block's registers, 310.0 ps at the slow
+corner and 202.3 ps at the fast one in R1 (*Deliverables*), so the shader
+core's and the load/store engine's port registers should see their clock at
+about the same time.
+
+``ring_clk`` (200 MHz) is asynchronous to ``core_clk`` and needs no balancing.
+In the ``shift`` mode both clocks run at 100 MHz.
 
 East pins
 ---------
@@ -267,7 +156,7 @@ group has a pin every 0.1275 um in y on average.
 
 The color group spans 138.624 um and the depth group 138.628 um, 1,088 pins
 each, and the sideband 24.448 um with 193 pins, 2,369 east pins in all. The
-figures were measured in R1 (see *Deliverables*), from the pin table that
+figures were measured in R1, from the pin table that
 ``make handoff-views`` wrote of its final DEF. That table also shows every
 one of the 3,437 pins in its planned place of ``flow/pin_order.txt``.
 
@@ -279,6 +168,225 @@ then sit side by side, the color bits at the north, the depth bits at the
 south and the lane sideband and tags in the 24 um between them. Every such
 wire, and the shader's register behind it, must fit in the 290 ps that the
 port budget leaves outside the block.
+
+Power
+-----
+
+The supply pins are the straps on M8 and M9. The static IR drop limit of 3% of
+the supply per rail is the block's share, counted from its M9 pins. In a
+hierarchy the drops add, so the chip grid's drop down to those pins comes on
+top of it and must be budgeted separately.
+
+SRAM power assumption
+~~~~~~~~~~~~~~~~~~~~~
+
+The register files have no power model, so the specification counts each at
+1.5 mW. The sign-off command adds that figure to the power that the register
+file's Liberty gives, which is the internal energy of its two clock pins at
+every core clock edge, 7.1 mW a macro at 1.3 GHz whatever the traffic. A macro
+then draws 8.6 mW, 277 mW for the 32. Both figures are estimates. In the IR
+analysis that power is drawn at the macro's own supply pins, the M4 rails
+that the macro grids join to M5 over each macro, and the grid is fed from the
+seven M9 straps across the die. Power and drop are computed at the typical
+corner (TT), in the ``func`` mode, with the activity of the testbench's
+workload run (``test=workload``, a fully covered tile four layers deep).
+Until a model exists, chip power and IR analysis should assume the same 8.6
+mW a macro, spread over the macro's area.
+
+Block power
+~~~~~~~~~~~
+
+The sign-off command's power check of R1 gives 328.0 mW. By group, from its
+table of instance power (``make power-figures``, ``scripts/power_groups.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power
+     - Share
+   * - Clock tree (clock buffers, trunk, macro clock buffers, clock gates)
+     - 2,303
+     - 11.0 mW
+     - 3.4%
+   * - Registers (scan flops)
+     - 19,014
+     - 17.4 mW
+     - 5.3%
+   * - Register files (Liberty and 1.5 mW each, estimate)
+     - 32
+     - 276.8 mW
+     - 84.4%
+   * - Logic, buffers and hold buffers
+     - 271,195
+     - 22.8 mW
+     - 6.9%
+   * - Block
+     - 292,544 with fill and taps
+     - 328.0 mW
+     -
+
+The block's total and the register files' share rest on the typical-only
+register file model, so they are estimates. Glitch power is left out, since
+the activity comes from a run without cell delays.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The same run gives a worst static drop of 12.8 mV (1.83%) on ``VDD``, at an
+input buffer by the east edge, and 17.8 mV (2.54%) on ``VSS``, at the register
+file ``u_bank[6].u_sram1``, against 21 mV. The pictures show the worst drop of
+each 0.5 um square of the die, from dark blue (none) through green and yellow
+to red at the 21 mV limit, with the shelves' register files as grey columns
+(``scripts/ir_map.py``):
+
+.. image:: ../runs/images/ir_vdd.png
+   :width: 30%
+
+.. image:: ../runs/images/ir_vss.png
+   :width: 30%
+
+Both drops are estimates, since they rest on the register files' power.
+
+Resets
+------
+
+The block's resets reach beyond it, and the neighbours must follow these
+rules:
+
+* ``core_rst_n`` also resets the shader's side of the read and write-back
+  ports and the load/store engine's side of the north port. The shader drops
+  its beats, credits and wave IDs.
+* The shader returns its initial credits only after it has seen ``wb_ready``
+  high.
+* ``ring_rst_n`` resets the ring master and every ring stop together, and the
+  master sends its first flit no earlier than 4 ring cycles after reset.
+* The load/store engine stores a tile only after its last quad was accepted
+  and it has then seen ``tls_idle`` high.
+
+The minimum reset lengths are in *Interface*, section *Clocks and resets*.
+
+Deliverables
+------------
+
+The views are those of the layout after the timing ECO, which is the one that
+is signed off. ``make handoff`` runs the ECO and then writes them into
+``build/handoff/``; ``make handoff-views`` writes them again from the ECO's
+results as they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Contents
+     - Made by
+   * - GDS
+     - routed layout of ``pixel_packer``
+     - ``make handoff``, ``build/handoff/pixel_packer.gds``
+   * - LEF
+     - outline, pins, every used layer blocked over the outline, and the
+       supply straps on M8 and M9 as the ``VDD`` and ``VSS`` pins
+     - ``make handoff``, ``build/handoff/pixel_packer.lef``
+   * - Liberty
+     - timing views of the block, one per corner
+     - ``make handoff``, ``build/handoff/pixel_packer_slow.lib`` and
+       ``pixel_packer_fast.lib``
+   * - Netlist
+     - routed gate-level netlist with scan stitched, without fill, decap or
+       tap cells
+     - ``make handoff``, ``build/handoff/pixel_packer.v``
+   * - SPEF
+     - parasitics of the routed block, one per corner
+     - ``make handoff``, ``build/handoff/pixel_packer_slow.spef`` and
+       ``pixel_packer_fast.spef``
+   * - SDC
+     - one per mode (``func``, ``shift``) and corner (``slow``, ``fast``),
+       plain SDC that reads alone, with the mean register clock arrival of
+       the corner written into every port delay
+     - ``make handoff``, ``build/handoff/pixel_packer_MODE_CORNER.sdc``,
+       written by ``scripts/handoff_sdc.tcl`` from ``constraints/``
+   * - Pin table
+     - every signal pin of the routed layout with its direction, edge,
+       group, layer, centre in um and place along its edge, beside its
+       place in the planned order
+     - ``make handoff``, ``build/handoff/pixel_packer_pins.csv``, read from
+       the final DEF by ``scripts/handoff_tables.py``
+   * - Macro table
+     - the 32 register files with bank, macro number, contents (``color``
+       or ``depth_stencil``), lower-left corner in um and orientation
+     - ``make handoff``, ``build/handoff/pixel_packer_macros.csv``, from the
+       same script
+   * - Floorplan scripts
+     - outline, shelves, east zone, pin placement and power grid
+     - ``flow/floorplan_*.tcl``
+   * - East-edge pin order
+     - order of the east pins
+     - ``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from the
+       synthesized netlist's ports (``make pin-order``)
+   * - SRAM power assumption
+     - 1.5 mW per macro on top of the register file's Liberty power
+     - *Power* below
+
+``make check-handoff`` holds the views to each other: every view is there,
+the LEF's signal pins, each Liberty's pins and each SPEF's ports are the
+netlist's ports, the supply pins lie on M8 and M9, the GDS has the LEF's
+outline, and the fast view's clock to output is shorter than the slow one's.
+Every SDC in the folder must hold standard SDC commands and object queries
+only, with no ``source``, no procedure of its own or of a helper, and no Tcl
+variable, and each SDC of a mode and corner is read alone by ``sta`` on the
+hand-off netlist with that corner's kit libraries, where any warning (such as
+an object that matches nothing) or error fails it. The pin table must list
+every port of the netlist exactly once, inside the outline and in the planned
+order of its edge, and the macro table the netlist's 32 register files, one
+for each bank and macro number.
+
+A few things to know when using them:
+
+* The register file macros are empty cells in the GDS, because the kit has
+  no layout for them. Chip assembly must merge in their layout.
+* Each corner's timing view is written in a session with only that corner
+  loaded, on that corner's extracted parasitics. With both corners loaded
+  the fast view would take the slow corner's clock to output and hide hold
+  misses at the top.
+* The timing views come from the flow's constraints, which are the ``func``
+  mode's with ``scan_en`` left free and its setup not timed, so they hold the
+  scan paths at the core clock as well. The block's 5% derates (10% on the
+  register files) are inside every arc, checks and delays alike, so the top
+  should not derate the block's arcs again. *Timing views at the top* below
+  says how each kind of port is treated and what the views cannot carry.
+* The kit has one set of extraction rules, so both SPEF files hold the same
+  values.
+* The SDC files count each port budget from the mean clock arrival of the
+  block's registers at their corner, as the sign-off command's helper does,
+  but with the mean written in as a number. Each input delay is the budget
+  plus the mean, each output delay the budget minus it, so an output delay
+  can be negative. The files set propagated clocks. R1's means,
+  measured by ``flow/handoff_arrival.tcl`` on the hand-off parasitics in
+  ``make handoff-views``, are the same in both modes:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - Slow
+       - Fast
+     * - ``core_clk``
+       - 309.956 ps
+       - 202.341 ps
+     * - ``ring_clk``
+       - 128.581 ps
+       - 80.476 ps
+
+* Sign-off itself times the ports against the register nearest the mean,
+  named as ``-reference_pin``, and takes that register's late arrival for
+  the latest input and its early arrival for the earliest. In R1 these are
+  21.9 ps after and before the mean for ``core_clk`` at the slow corner, and
+  14.2 ps at the fast corner. Timed with the hand-off SDC, the block
+  therefore reads that much more input slack than sign-off gave it. At the
+  outputs sign-off credits the clock path that the launching register shares
+  with the reference register, so there the two readings differ by a few
+  picoseconds either way.
 
 Timing views at the top
 -----------------------
@@ -433,26 +541,14 @@ read up to 7.9 ps worse at setup and 7.6 ps better at hold. The setup of
 corner, for a cause not found (``flow/handoff_listed.txt``). The clock tree
 arcs agree with the flat block's register arrivals within 0.2 ps.
 
-Power
------
-
-The supply pins are the straps on M8 and M9. The static IR drop limit of 3% of
-the supply per rail is the block's share, counted from its M9 pins. In a
-hierarchy the drops add, so the chip grid's drop down to those pins comes on
-top of it and must be budgeted separately.
-
 Status
 ------
 
 .. admonition:: Signed off
 
-   The RTL is frozen at commit f4d9ab5. A whole sign-off run (``make
-   signoff``) from a clean checkout of commit 034a65d, in both modes, gave
-   SIGNOFF PASS, and the project's own checks passed in the same run (see
-   the run record *Slew drivers in the ECO, and the first SIGNOFF PASS*).
-   A second whole run, of commit 2f1d8e4, passed with the same figures.
-   The register files' timing, and the block's power and IR drop, are
-   estimates, because the SRAMs have only a typical timing view and no power
-   model. One mutant of the testbench's second draw survives and is
-   equivalent at the ports, as ``signoff/pending`` explains.
-
+   The RTL is frozen at commit f4d9ab5. The run records in ``runs/`` and the
+   README's *Release 1.0* give the sign-off runs behind these views. The
+   register files' timing, and the block's power and IR drop, are estimates,
+   because the SRAMs have only a typical timing view and no power model. One
+   mutant of the testbench's second draw survives and is equivalent at the
+   ports, as ``signoff/pending`` explains.
