@@ -91,12 +91,14 @@ OWN_CHECKS := four-state four-state-netlist check-place scan-shift-check check-c
   check-vt-share check-routed equivalence-final
 
 # SIGNOFF_BARS=--release applies the release bars in the same run, which then
-# judges every check of a plain run and fails on any open item.
+# judges every check of a plain run, fails on any open item and compares the
+# figures with runs/signoff.csv. Such a run may not write that record, so only
+# a plain run records.
 SIGNOFF_BARS ?=
 
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_BARS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(SIGNOFF_BARS),$(SIGNOFF_BARS),--record) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -54,14 +54,18 @@ sign-off command's or the project's own checks.
 
 The RTL is frozen at commit f4d9ab5. From here an RTL change needs a reason
 from a report, a review or a failing test. The frozen outline is the die of
-152.982 x 306.180 um with a core of 150.822 x 304.020 um and 1.08 um margins,
-derived in `build/flow/floorplan_size.txt` by `scripts/floorplan_size.py`
-from the synthesized area: 14,832 um² of standard cells, 1,386 um² of growth
-from scan flops, 262 um² of taps and 8,989 um² of macros, 25,469 um² in all,
-divided by 0.56 and shaped 2:1, which gives 55.5% on the snapped core. One
-RTL change after the freeze, which kept the tile port's ready off a clock
-gate's enable, was taken back because its netlist did not route (*Channel
-supply, macro clock balance and the ECO's timing reference*).
+152.982 x 306.180 um (46,840.03 um², the locked limit) with a core of
+150.822 x 304.020 um and 1.08 um margins. It is written into the layout
+settings (`DIE_AREA`, `CORE_AREA` in `flow/config.mk`), and the floorplan
+check fails on a placed die or core that is not the frozen one. It was
+derived by `scripts/floorplan_size.py` from the synthesized area: 14,832 um²
+of standard cells, 1,386 um² of growth from scan flops, 262 um² of taps and
+8,989 um² of macros, 25,469 um² in all, divided by 0.56 and shaped 2:1. The
+script now reports in `build/flow/floorplan_size.txt` the utilization that
+the frozen outline gives the current netlist, 55.5%. One RTL change after
+the freeze, which kept the tile port's ready off a clock gate's enable, was
+taken back because its netlist did not route (*Channel supply, macro clock
+balance and the ECO's timing reference*).
 
 ## Layout of the repository
 
@@ -91,7 +95,9 @@ supply, macro clock balance and the ECO's timing reference*).
 | `make final`, `make eco` | clock tree, routing, GDS, and the scripted timing ECO, whose layout is the one handed off |
 | `make handoff` | the ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, plain SDC per mode and corner, pin and macro tables) and their check; `make handoff-views` writes them from the ECO's results without running it |
 | `make handoff-compare` | a top around each corner's timing view against the flat block, port by port, in both modes (`build/backend/handoff_compare/`) |
-| `make signoff` | the whole sign-off and the project's own checks (`make own-checks`) |
+| `make signoff` | the whole sign-off and the project's own checks (`make own-checks`); `SIGNOFF_BARS=--release` applies the release bars in the same run |
+| `make margins` | where the routed layout's margin lies: port paths, setup by class, clock sinks, congestion and hold buffers by stage (`build/margins/`) |
+| `make power-figures` | block power by group and pictures of the static drop, from a sign-off run's tables (`SIGNOFF_OUT`) |
 | `make routed-images` | pictures of the routed layout |
 | `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
 
