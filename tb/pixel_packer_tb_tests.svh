@@ -746,8 +746,16 @@ task automatic test_tile();
     with_store = round == 3;
     quad_id = 2500 + round;
     pos = {5'd9, 5'(20 + round)};
+
+    // The old row is loaded first, so that it is known from any start state
+    old_row = random_row();
+    request.store = 1'b0;
+    request.pos = pos;
+    request.data = old_row;
+    tile_q.push_back(request);
     wait_drain(300);
-    old_row = shadow[pos];
+    if (!known[pos] || shadow[pos] !== old_row)
+      fail($sformatf("old row of %03h not taken by its load (round %0d)", pos, round));
     expected = random_row();
     accept_edge = cycle + 3;
     request.store = 1'b0;
