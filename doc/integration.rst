@@ -5,9 +5,13 @@ The pixel packer is one flat hard block between the rasterizer on its west
 edge, the shader core on its east edge and the tile load/store engine on its
 north edge. These notes are for the shader-core owner and for chip
 integration. The ports and their protocols are in *Interface*, and the design
-behind the figures below is in *Specification*. We call R1 the layout of a
-clean checkout of commit faecf5d built by ``make eco``, on which the sign-off
-command ran with ``--release``.
+behind the figures below is in *Specification*. The release layout is the
+one that ``make eco`` builds from a clean checkout of commit 0ef6bea, release
+1.0 (*Release 1.0* in the README). We call R1 the layout of commit faecf5d,
+on which the sign-off command first ran with ``--release``. The two are the
+same file up to the timing ECO, whose hold repair in the release layout added
+8 hold buffers where R1's added 2,420. Figures name the layout they come
+from.
 
 What the neighbours must do
 ---------------------------
@@ -26,7 +30,7 @@ In normal operation the block relies on its neighbours for the following.
 * The tile load/store engine keeps to 390 ps outside the block on the north
   port. It stores a tile only after the tile's last quad was accepted and it
   has then seen ``tls_idle`` high. At a top timed from the Liberty views, two
-  bits of ``tls_rsp_data`` leave it up to 2.4 ps less (*Timing views at the
+  bits of ``tls_rsp_data`` leave it up to 3.7 ps less (*Timing views at the
   top*).
 * Chip integration clocks the neighbours' port registers at the block's mean
   register clock arrival (*Clocks*), merges the register files' layout into
@@ -83,7 +87,8 @@ inside the block is at most 380 ps and its skew at most 60 ps at every corner
 core. R1 measures 368.6 ps and 55.4 ps at SS, 289.5 and 49.0 ps at TT and
 249.5 and 47.1 ps at FF (``make check-clock-tree``). The port budgets count
 from the mean clock arrival at the block's registers, 310.0 ps at the slow
-corner and 202.3 ps at the fast one in R1 (*Deliverables*), so the shader
+corner and 202.3 ps at the fast one in the release layout (*Deliverables*),
+so the shader
 core's and the load/store engine's port registers should see their clock at
 about the same time.
 
@@ -361,7 +366,7 @@ A few things to know when using them:
   block's registers at their corner, as the sign-off command's helper does,
   but with the mean written in as a number. Each input delay is the budget
   plus the mean, each output delay the budget minus it, so an output delay
-  can be negative. The files set propagated clocks. R1's means,
+  can be negative. The files set propagated clocks. The release layout's means,
   measured by ``flow/handoff_arrival.tcl`` on the hand-off parasitics in
   ``make handoff-views``, are the same in both modes:
 
@@ -372,17 +377,18 @@ A few things to know when using them:
        - Slow
        - Fast
      * - ``core_clk``
-       - 309.956 ps
-       - 202.341 ps
+       - 309.933 ps
+       - 202.332 ps
      * - ``ring_clk``
        - 128.581 ps
        - 80.476 ps
 
 * Sign-off itself times the ports against the register nearest the mean,
   named as ``-reference_pin``, and takes that register's late arrival for
-  the latest input and its early arrival for the earliest. In R1 these are
-  21.9 ps after and before the mean for ``core_clk`` at the slow corner, and
-  14.2 ps at the fast corner. Timed with the hand-off SDC, the block
+  the latest input and its early arrival for the earliest. In the release
+  layout these are
+  23.2 ps after and before the mean for ``core_clk`` at the slow corner, and
+  14.5 ps at the fast corner. Timed with the hand-off SDC, the block
   therefore reads that much more input slack than sign-off gave it. At the
   outputs sign-off credits the clock path that the launching register shares
   with the reference register, so there the two readings differ by a few
@@ -434,8 +440,8 @@ The budgets count from the mean clock arrival at the block's registers,
 which lies inside the view. A top gives its input and output delays from the
 arrival at the block's reference register (the register whose arrival is
 nearest the mean), counted from the clock edge at the block's clock port with
-the specification's driver on it. The layout of commit faecf5d gives these
-figures (``make handoff-compare``, ``arrival_*.tcl``):
+the specification's driver on it. The release layout gives these figures
+(``make handoff-compare``, ``arrival_*.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -446,13 +452,13 @@ figures (``make handoff-compare``, ``arrival_*.tcl``):
      - Fast, early
      - Fast, late
    * - ``core_clk``
-     - 288.1 ps
-     - 331.8 ps
-     - 188.1 ps
-     - 216.6 ps
+     - 286.8 ps
+     - 333.1 ps
+     - 187.8 ps
+     - 216.8 ps
    * - ``ring_clk``
-     - 119.3 ps
-     - 137.8 ps
+     - 119.4 ps
+     - 137.9 ps
      - 74.8 ps
      - 86.1 ps
 
@@ -510,15 +516,16 @@ carry. The flat block credits the part of the clock path that each output's
 launch register shares with the reference register (clock reconvergence
 pessimism removal), which no top can see, since the neighbour's register
 shares no clock path inside the block. At a top, the outputs therefore read
-that credit worse than the flat block in the router's timer: 9.8 to 29.3 ps
-at the slow corner and 5.5 to 20.4 ps at the fast one. OpenROAD, in which the
+that credit worse than the flat block in the router's timer: 9.8 to 31.6 ps
+at the slow corner and 5.5 to 29.0 ps at the fast one. OpenROAD, in which the
 sign-off command times the block, counts an output's maximum delay from the
 reference register's late arrival instead and gives no credit, so there the
-flat outputs read 18.5 to 44.9 ps better than at the top (slow corner). At a
-top, ``tls_rsp_data[227]`` and ``tls_rsp_data[185]`` miss their setup budget
-by 2.38 and 0.66 ps at the slow corner in ``func``, which the block's
-sign-off does not show, so at a top those two bits leave the load/store
-engine up to 2.4 ps less than the 390 ps of the north tile port.
+flat outputs of R1 read 18.5 to 44.9 ps better than at the top (slow
+corner). At a top, ``tls_rsp_data[227]`` and ``tls_rsp_data[185]`` miss their
+setup budget by 3.72 and 0.47 ps at the slow corner in ``func`` in the
+release layout (2.38 and 0.66 ps in R1), which the block's sign-off does not
+show, so at a top those two bits leave the load/store engine up to 3.7 ps
+less than the 390 ps of the north tile port.
 
 The top times scan shift with the same view, under the ``shift`` mode's
 constraints at its own ports (both clocks at 10 ns, 40% budgets, ``scan_en``
@@ -535,9 +542,10 @@ the output credit above and the reset bounds, every port agrees within 2 ps,
 except inputs whose wire inside the block is long (6 to 20 fF, at
 ``quad_desc`` and ``wb_data`` mostly). Liberty gives that wire to the top as a
 lumped capacitance, so the top's driver sees the whole of it and the pin
-another slew, and 93 such inputs at the slow corner and 131 at the fast one
-read up to 7.9 ps worse at setup and 7.6 ps better at hold. The setup of
-``quad_valid[0]`` and ``quad_valid[1]`` reads 3.3 ps better at the slow
+another slew, and in the release layout 130 such inputs at the slow corner
+and 183 at the fast one read up to 7.2 ps worse at setup and 7.2 ps better
+at hold. The setup of ``quad_valid[0]`` and ``quad_valid[1]`` reads 3.4 ps
+better at the slow
 corner, for a cause not found (``flow/handoff_listed.txt``). The clock tree
 arcs agree with the flat block's register arrivals within 0.2 ps.
 
