@@ -210,7 +210,40 @@ that decided something is named in the last column.
      - 0
      - 11,076 hold buffers of 134,351 cells
      - *Margins of the signed-off layout*
+   * - Release bars on R1
+     - f4d9ab5 (flow faecf5d)
+     - ECO, GDS, whole sign-off with ``--release``
+     - +3.84 (flow); sign-off +15.0
+     - 0 (flow)
+     - sign-off +11.65
+     - n/a
+     - 0
+     - 18,794 (sign-off)
+     - *Release bars*
+   * - ECO hold repair at ends under the margin only
+     - f4d9ab5 (flow 9bc3a66, 0ef6bea)
+     - ECO, GDS; sign-off slack, electrical, placement, routing, power
+     - +3.55 (flow); sign-off +16.1
+     - 0 (flow)
+     - +12.6 SS, +10.1 FF (flow); sign-off +8.30
+     - n/a
+     - 0
+     - 18,685 (sign-off)
+     - *Release bars*
+   * - Release 1.0
+     - f4d9ab5 (flow 921637a)
+     - whole sign-off with ``--release``
+     - run under way
+     - 0 (flow)
+     - run under way
+     - n/a
+     - 0
+     - 18,685 (sign-off)
+     - *Release bars*
 
-``signoff.csv`` is written by ``make signoff`` (``--record``) when a whole run
-ends; the file in this folder is that output, from the whole run of commit
-034a65d (verdict SIGNOFF PASS).
+``signoff.csv`` is written by ``make signoff`` (``--record``) when a plain
+whole run ends, or for some checks by ``signoff run --only ... --record``. The
+file in this folder comes from ``signoff run --only
+placement,routing,power,slack --record`` on the release layout (a clean
+checkout of commit 0ef6bea), which renewed the area, wire length, power and
+slack figures, and from the whole run of commit 034a65d for the rest.

@@ -1,17 +1,17 @@
 name,figure,value
 pixel_packer,bench_beat_quads,4
 pixel_packer,bench_quads_per_kcycle,4000
-pixel_packer,cell_area_um2,18793.9
+pixel_packer,cell_area_um2,18685.2
 pixel_packer,core_area_um2,45852.9
 pixel_packer,die_area_um2,46840
 pixel_packer,excepted_endpoints,660
 pixel_packer,exceptions,14
-pixel_packer,hold_slack_ns,0.01165
+pixel_packer,hold_slack_ns,0.008303
 pixel_packer,max_delays_ns,1.269
 pixel_packer,period_ns,0.769
-pixel_packer,power_mw,328.024
-pixel_packer,setup_slack_ns,0.014965
+pixel_packer,power_mw,328.253
+pixel_packer,setup_slack_ns,0.016118
 pixel_packer,sustained_quads_per_kcycle_per_slot,1000
 pixel_packer,synth_cells,98889
 pixel_packer,timed_endpoints,89556
-pixel_packer,wire_length_um,1.734e+06
+pixel_packer,wire_length_um,1.73249e+06

@@ -10,45 +10,48 @@ configuration and counters. It is one flat level in ASAP7, with `core_clk` at
 
 ![Routed layout after the timing ECO](runs/images/routed.png)
 
-**Status: signed off.** The RTL is frozen (see below). A whole `make signoff`
-from a clean checkout of commit 034a65d rebuilt the design from synthesis to
-GDS, ran the sign-off command in both modes and the project's own checks, and
-gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), with every own check passing. A second whole
-run, of commit 2f1d8e4 with the new tile-request tests and the hand-off
-views, gave SIGNOFF PASS with the same figures. Register-file
-timing, power and drop are estimates, because the SRAMs have only a typical
-timing view and no power model. The remaining open item, one equivalent
-mutant, is listed in `signoff/pending`; the run records are in `runs/`.
+**Status: release 1.0 is commit 921637a, and its whole release run was still
+under way when this was written.** The RTL is frozen (see below). The last
+whole sign-off that ended, `signoff run --release` on R1 (commit faecf5d),
+gave SIGNOFF PASS with every own check passing. The release layout differs
+from R1 only in the ECO's hold repair. On it the sign-off command's slack,
+electrical, placement, routing, power and IR checks passed. The whole
+release run of commit 0ef6bea failed `gatesim`, on a testbench case that has
+been corrected since, and was stopped there (*Release 1.0* below). Register-file timing, power
+and drop are estimates, because the SRAMs have only a typical timing view and
+no power model. The open items, one equivalent mutant and two output bits
+that miss their budget at a top timed from the Liberty views, are listed in
+`signoff/pending`; the run records are in `runs/`.
 
 ## Targets against results
 
-Figures of the layout come from `make signoff` on a clean checkout of commit
-034a65d unless the row says otherwise; "flow" marks the flow's own extraction, the rest are the
+Figures name their layout: the release layout (commit 0ef6bea or 921637a)
+or R1 (commit faecf5d, `signoff run --release`); "flow" marks the flow's own extraction, the rest are the
 sign-off command's or the project's own checks.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Quads per beat L | 4 to 8 | 4 | *Trial synthesis* |
-| Cells | about 82,000 (estimate) | 98,921 at synthesis | `make synth`, RTL f4d9ab5 |
+| Cells | about 82,000 (estimate) | 98,889 at synthesis | sign-off command, size |
+| Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um², 55.5% at the floorplan | floorplan check, sign-off goals |
 | Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
-| Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion | sign-off command, coverage at commit 70935cf |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; a second draw 30 of 30, 19 of 20 (105 left, equivalent at the ports, also with the strict macro run, see `signoff/pending`) | sign-off command, mutants at commit 70935cf (second draw with `--seed 2`, also at c773b3e with the strict macro run) |
+| Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion (R1) | sign-off command, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (R1); a second draw (`--seed 2`) 30 of 30, 19 of 20 at commit 70935cf (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
-| Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns | flow, `3_place_timing.rpt` |
-| Setup and hold, routed | 0 ps | setup +14.97 ps, hold +11.65 ps at worst over SS, TT and FF in both modes (flow: setup +3.8 ps at SS, hold +29.9 ps at SS and +11.8 ps at FF) | sign-off command, slack |
+| Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns (RTL f4d9ab5) | flow, `3_place_timing.rpt` |
+| Setup and hold, routed | 0 ps | setup +16.12 ps, hold +8.30 ps at worst over SS, TT and FF in both modes (release layout, `--only slack` run below; R1 +14.97 and +11.65 ps) (flow: setup +3.55 ps at SS, hold +12.6 ps at SS and +10.1 ps at FF) | sign-off command, slack |
 | Router DRC | 0 | 0 after routing and after the ECO | flow, `make check-routed` |
-| Utilization of the outline | 56% at the floorplan | 55.5% at the floorplan, 59% routed | *First full pass*, flow |
-| SLVT share | at most 25% | 20.9% of cells | `make check-vt-share` |
-| Clock insertion, skew | 380 ps, 60 ps at every corner | 368.6 and 55.4 ps at SS, 289.5 and 49.0 at TT, 249.5 and 47.1 at FF | `make check-clock-tree` |
+| SLVT share | at most 25% | 21.2% of 131,907 cells (release layout) | `make check-vt-share` |
+| Clock insertion, skew | 380 ps, 60 ps at every corner | 368.6 and 55.4 ps at SS, 289.4 and 48.9 at TT, 249.5 and 47.1 at FF (release layout) | `make check-clock-tree` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` |
 | Scan shift | every chain shifts | 33 chains, 19,014 flops, longest 590, no mismatch | `make scan-shift-check` |
 | Final netlist against the RTL | equivalent | EQUIVALENT | `make equivalence-final` |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (c2f4cba left one pin at 0.3589 ns, see *Slew drivers in the ECO*) | sign-off command, electrical |
-| Static IR drop per rail | 3% | 1.83% (VDD, 12.8 mV), 2.54% (VSS, 17.8 mV, at a register file; macro power from its Liberty, an estimate) | sign-off command, ir |
-| DRC | no class beyond a stock block's | no judged marker in 100 of 496 windows (258 rules) | sign-off command, drc |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (c2f4cba gave SIGNOFF OPEN and ed03ea7 SIGNOFF FAIL, both on `electrical`) | `make signoff` |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (R1) | sign-off command, electrical |
+| Static IR drop per rail | 3% | 1.83% (VDD, 12.8 mV), 2.54% (VSS, 17.8 mV, at a register file), an estimate (R1) | sign-off command, ir |
+| Power | none (estimate for chip planning) | 328.3 mW at TT on `test=workload`, 84% in the register files (an estimate; release layout) | sign-off command, power; `make power-figures` |
+| DRC | no class beyond a stock block's | no judged marker in 100 of 496 windows (258 rules; R1) | sign-off command, drc |
+| Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS on R1, 29 passed; on the release layout, see *Release 1.0* | `make signoff SIGNOFF_BARS=--release` |
 
 ## RTL freeze
 
@@ -118,7 +121,7 @@ command.
 | --- | --- | --- |
 | Clock insertion and skew at SS, TT and FF | `make check-clock-tree` | trunk's first buffer made a slow delay cell |
 | SLVT share of cells | `make check-vt-share` | a DEF over the cap, and one it can't count |
-| Floorplan, utilization, pins, macros, scan chains, layers | `make check-place` | `tests/cases/floorplan_bad.def` |
+| Floorplan, frozen outline, utilization, pins, macros, scan chains, layers | `make check-place` | `tests/cases/floorplan_bad.def`, and a floorplan one site wider than the frozen outline (`make check-floorplan-bad`) |
 | Router DRC and routed slack against the open items | `make check-routed` | an unlisted violation, an unlisted miss, a report without a corner |
 | Scan shift through every chain of the final netlist | `make scan-shift-check` | a chain that skips a register |
 | Four-state reset, RTL and synthesized netlist | `make four-state four-state-netlist` | a clock gate without its reset term, a gate held closed |
@@ -132,6 +135,45 @@ command.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
+
+## Release 1.0
+
+Release 1.0 is commit 921637a. Its design and layout scripts are those of
+commit 0ef6bea. The one later change is a testbench case, which failed the
+gate-level runs of 0ef6bea's release run from random start states, so the
+layout of both commits is one file. We call it the release layout. It differs
+from R1, the layout of commit faecf5d, only in the timing ECO, whose hold
+repair now adds 8 buffers where R1's added 2,420 (*Release bars, the outline
+in the settings, and release 1.0*).
+
+These runs were made from clean checkouts, with `build/` empty:
+
+| Run | Commit | Result |
+| --- | --- | --- |
+| `signoff run --release` on R1 (after `make eco`), then `make own-checks` | faecf5d | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; own checks pass; 2 h 25 min |
+| `make signoff SIGNOFF_BARS=--release` | 0ef6bea | `gatesim` failed (`test=tile` on both netlists from random starts, a testbench fault, fixed in 9d18c2e), and the run was stopped there; every check that had ended before it, `slack`, `electrical`, `ir`, `routing` and `power` among them, passed |
+| `make signoff SIGNOFF_BARS=--release` | 921637a | under way when this was written |
+| `make handoff`, `make check-handoff-bad handoff-compare handoff-compare-bad` | 0ef6bea | every view passes its check and every bad input fails it; every port of the timing views within 2 ps of the flat block or with a named cause |
+| `signoff run --only placement,routing,power,slack --record` on that layout | 0ef6bea | 4 passed; `runs/signoff.csv` is its record |
+| `.ci/run` with an empty HOME | 0ef6bea | 20 passed, 0 failed, 41 min beside the sign-off runs |
+
+The hand-off is what `make handoff` writes into `build/handoff/` from the
+release layout: the GDS (the register files are empty cells, to be merged
+from their own layout), the netlist, the abstract LEF, a Liberty view and a
+SPEF per corner, a plain SDC per mode and corner, and the pin and macro
+tables. With the floorplan scripts in `flow/`, the east-edge order in
+`flow/pin_order.txt` and the SRAM power assumption in *Integration notes*,
+that is the delivery to the shader-core owner. To rebuild it, check out the
+release commit with an empty `build/` and run `make handoff`; `make signoff
+SIGNOFF_BARS=--release` repeats the release run. The flow is deterministic at
+its pinned thread counts: two checkouts built the same routed DEF, byte for
+byte, and GDS files that differ only in the time stamps of their records.
+
+Open at the release, and listed in `signoff/pending`: mutant 105 of the
+second mutant draw, equivalent at the ports, and two bits of `tls_rsp_data`
+that miss their setup budget by 3.72 and 0.47 ps at a top timed from the
+slow Liberty view, though the flat block meets them. *What is not checked*
+below lists the rest.
 
 ## What is not checked
 
@@ -179,14 +221,22 @@ These gaps stand with the sign-off above and are not covered by any run:
   out and cannot show this, so the mutant stays listed in `signoff/pending`.
 - The hand-off Liberty cannot carry the reset bounds, which ignore clock
   latency, nor the flat block's credit for the clock path that an output's
-  launch register shares with the budgets' reference register (5.5 to 29.3
-  ps); *Integration* lists both. Inputs with a long wire inside the block read
-  up to 7.9 ps off at a top, and two inputs 3.3 ps for a cause not found
-  (`make handoff-compare`). Without the flat block's credit, two bits of
-  `tls_rsp_data` miss their setup budget at a top by up to 2.38 ps at the
-  slow corner; the sign-off command, whose timer counts output budgets from
-  the reference register's late arrival, reads them 44 ps better.
+  launch register shares with the budgets' reference register (5.5 to 31.6
+  ps in the release layout); *Integration notes* list both. Inputs with a long
+  wire inside the block read up to 7.2 ps off at a top, and two inputs 3.4 ps
+  for a cause not found (`make handoff-compare` of the release layout).
+  Without the flat block's credit, `tls_rsp_data[227]` and
+  `tls_rsp_data[185]` miss their setup budget at a top by 3.72 and 0.47 ps
+  at the slow corner in `func` (listed in `signoff/pending`); the sign-off
+  command, whose timer counts output budgets from the reference register's
+  late arrival, read such outputs of R1 up to 44 ps better.
+- `scan_en` is held by case analysis in both modes, so its setup is timed in
+  neither, nor in the timing views.
+- The hold repair of the tree and global route steps still pads ends that
+  meet the margin. Leaving it out there saved 2,217 buffers at global route
+  on R1's layout but was not taken through sign-off (*Margins of the
+  signed-off layout*, trial A).
 - The hand-off SDC files count the port budgets from the mean register clock arrival, where sign-off counts them from the late
   or early arrival of the register nearest it, so they read more input slack
-  at the block than sign-off did (21.9 ps at SS on `make handoff-views` of a
-  clean checkout of commit faecf5d, see *Integration notes*).
+  at the block than sign-off did (23.2 ps at SS in the release layout, see
+  *Integration notes*).
