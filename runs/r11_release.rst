@@ -90,3 +90,79 @@ buffers, but that layout was not taken through sign-off. Trial B, which also
 lowered the margin to 3 ps, missed sign-off hold by 0.47 ps, and without the
 padding sign-off read short hold paths 1.8 to 3.7 ps lower than the flow. So
 that change needs a whole sign-off of its own and was left for later.
+
+Release runs
+------------
+
+``make signoff SIGNOFF_BARS=--release`` from a clean checkout of commit
+0ef6bea rebuilt the layout, whose ECO added 8 hold buffers, and ran the
+command with the release bars. Its ``gatesim`` failed, and the run was
+stopped there:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 3238 s
+         fail synth/test=tile: fails from seed1, seed2, seed3: BENCH FAIL 1 errors, after:
+         ERROR core cycle 595 ring cycle 91: quad picked while the load was in the pin
+         register loaded rd_ at A+4, expected A+4 with the old row
+
+The quad was picked at the right edge. The case compared its data with the
+bench's copy of a row that nothing had written, which is empty, while a
+gate-level run starts the register files from random contents (it passed
+from all ones and on the RTL, whose model starts at zero). Every round of the
+case now loads a known old row first (commit 9d18c2e); ``test=tile`` then
+passed from five random starts in Verilator with random register and memory
+contents. The checks that had ended before ``gatesim`` all passed, among
+them:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1712 s
+   PASS  slack        36 of 36 items passed, 1719 s
+   PASS  power        4 of 4 items passed, 2045 s
+   PASS  routing      6 of 6 items passed, 2320 s
+   PASS  ir           2 of 2 items passed, 2405 s
+
+A second clean checkout of 0ef6bea ran ``make handoff`` (17 min with the
+ECO), ``make check-handoff-bad`` and ``make handoff-compare
+handoff-compare-bad``, all passing, and then ``signoff run --only
+placement,routing,power,slack --record``, which gave setup +16.12 ps, hold
++8.30 ps, a cell area of 18,685 um² and 328.25 mW, and wrote
+``runs/signoff.csv``. Its routed DEF was the same file as the first
+checkout's. ``.ci/run`` on a third clean checkout of 0ef6bea passed 20 steps
+and failed none in 41 min, beside the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1 (faecf5d)
+     - Release layout
+   * - Setup, sign-off
+     - +14.97 ps
+     - +16.12 ps
+   * - Hold, sign-off
+     - +11.65 ps
+     - +8.30 ps
+   * - Setup, flow, SS
+     - +3.84 ps
+     - +3.55 ps
+   * - Hold buffers
+     - 11,076
+     - 8,664
+   * - Cell area, sign-off
+     - 18,794 um²
+     - 18,685 um²
+   * - Power, TT, ``test=workload``
+     - 328.02 mW
+     - 328.25 mW
+   * - SLVT share
+     - 20.9%
+     - 21.2%
+   * - Clock insertion and skew, SS
+     - 368.6 and 55.4 ps
+     - 368.6 and 55.4 ps
+
+The whole release run of commit 921637a, which holds the corrected case,
+was started from a clean checkout at 00:57 and was still going when this
+record was written.
