@@ -588,8 +588,11 @@ at L = 4, so the outline is sized from it rather than from the estimate above:
 At 56% that needs 45,480 um² of core, and at 2:1 a core 150.80 um wide.
 Snapped to the site width (0.054 um) and the row height (0.27 um), the core is
 150.822 by 304.020 um (55.5% used), and with 1.08 um margins the die is
-152.982 by 306.180 um. After the tree, repair and the ECO, the cells and
-macros cover 59% of the core. From the freeze on, an RTL change needs a reason
+152.982 by 306.180 um, 46,840.03 um², which is the limit that the
+specification's targets now hold it to. The die and core are written into the
+layout settings, so that no later netlist or ECO moves them, and the floorplan
+check fails a placed die or core that differs from them. After the tree,
+repair and the ECO, the cells and macros cover 59% of the core. From the freeze on, an RTL change needs a reason
 from a report, a review or a failing test. One change was made for the tile
 port's response clock gate, whose enable took ``tls_rsp_ready`` in the cycle
 that its early gate clock allows, and was taken back because its netlist did
