@@ -123,8 +123,8 @@ them:
    PASS  routing      6 of 6 items passed, 2320 s
    PASS  ir           2 of 2 items passed, 2405 s
 
-A second clean checkout of 0ef6bea ran ``make handoff`` (17 min with the
-ECO), ``make check-handoff-bad`` and ``make handoff-compare
+A second clean checkout of 0ef6bea ran ``make handoff`` (11 min with the
+layout and the ECO), ``make check-handoff-bad`` and ``make handoff-compare
 handoff-compare-bad``, all passing, and then ``signoff run --only
 placement,routing,power,slack --record``, which gave setup +16.12 ps, hold
 +8.30 ps, a cell area of 18,685 um² and 328.25 mW, and wrote
