@@ -36,7 +36,7 @@ sign-off command's or the project's own checks.
 | Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um², 55.5% at the floorplan | floorplan check, sign-off goals |
 | Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
 | Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion (R1) | sign-off command, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (R1); a second draw (`--seed 2`) 30 of 30, 19 of 20 at commit 70935cf (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (R1); a second draw (`--seed 2`) 30 of 30, 19 of 20 at the release commit 921637a (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns (RTL f4d9ab5) | flow, `3_place_timing.rpt` |
