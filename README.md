@@ -40,13 +40,13 @@ sign-off command's or the project's own checks.
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns (RTL f4d9ab5) | flow, `3_place_timing.rpt` |
-| Setup and hold, routed | 0 ps | setup +16.12 ps, hold +8.30 ps at worst over SS, TT and FF in both modes (release layout, `--only slack` run below; R1 +14.97 and +11.65 ps) (flow: setup +3.55 ps at SS, hold +12.6 ps at SS and +10.1 ps at FF) | sign-off command, slack |
+| Setup and hold, routed | 0 ps | setup +16.12 ps, hold +8.30 ps at worst over SS, TT and FF in both modes (release layout; R1 +14.97 and +11.65 ps); flow: setup +3.55 ps at SS, hold +12.6 ps at SS and +10.1 ps at FF | sign-off command, slack |
 | Router DRC | 0 | 0 after routing and after the ECO | flow, `make check-routed` |
 | SLVT share | at most 25% | 21.2% of 131,907 cells (release layout) | `make check-vt-share` |
 | Clock insertion, skew | 380 ps, 60 ps at every corner | 368.6 and 55.4 ps at SS, 289.4 and 48.9 at TT, 249.5 and 47.1 at FF (release layout) | `make check-clock-tree` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` |
-| Scan shift | every chain shifts | 33 chains, 19,014 flops, longest 590, no mismatch | `make scan-shift-check` |
-| Final netlist against the RTL | equivalent | EQUIVALENT | `make equivalence-final` |
+| Scan shift | every chain shifts | 33 chains, 19,014 flops, longest 590, no mismatch (R1, and CI on the release layout) | `make scan-shift-check` |
+| Final netlist against the RTL | equivalent | EQUIVALENT (CI on the release layout) | `make equivalence-final` |
 | Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (R1) | sign-off command, electrical |
 | Static IR drop per rail | 3% | 1.83% (VDD, 12.8 mV), 2.54% (VSS, 17.8 mV, at a register file), an estimate (R1) | sign-off command, ir |
 | Power | none (estimate for chip planning) | 328.3 mW at TT on `test=workload`, 84% in the register files (an estimate; release layout) | sign-off command, power; `make power-figures` |
