@@ -201,8 +201,9 @@ mW a macro, spread over the macro's area.
 Block power
 ~~~~~~~~~~~
 
-The sign-off command's power check of R1 gives 328.0 mW. By group, from its
-table of instance power (``make power-figures``, ``scripts/power_groups.py``):
+The sign-off command's power check of the release layout gives 328.3 mW (the
+``--only`` run with ``--record`` and the release run of commit 921637a agree).
+By group, from its table of instance power (``make power-figures``, ``scripts/power_groups.py``):
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +223,14 @@ table of instance power (``make power-figures``, ``scripts/power_groups.py``):
    * - Register files (Liberty and 1.5 mW each, estimate)
      - 32
      - 276.8 mW
-     - 84.4%
+     - 84.3%
    * - Logic, buffers and hold buffers
-     - 271,195
-     - 22.8 mW
-     - 6.9%
+     - 267,280
+     - 23.0 mW
+     - 7.0%
    * - Block
-     - 292,544 with fill and taps
-     - 328.0 mW
+     - 288,629 with fill and taps
+     - 328.3 mW
      -
 
 The block's total and the register files' share rest on the typical-only
@@ -239,9 +240,10 @@ the activity comes from a run without cell delays.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The same run gives a worst static drop of 12.8 mV (1.83%) on ``VDD``, at an
-input buffer by the east edge, and 17.8 mV (2.54%) on ``VSS``, at the register
-file ``u_bank[6].u_sram1``, against 21 mV. The pictures show the worst drop of
+The release run of commit 921637a gives a worst static drop of 12.9 mV
+(1.84%) on ``VDD`` and 17.8 mV (2.54%) on ``VSS``, against 21 mV. On R1 the
+worst points were an input buffer by the east edge (``VDD``) and the register
+file ``u_bank[6].u_sram1`` (``VSS``), at 1.83% and 2.54%. The pictures show the worst drop of
 each 0.5 um square of the die, from dark blue (none) through green and yellow
 to red at the 21 mV limit, with the shelves' register files as grey columns
 (``scripts/ir_map.py``):

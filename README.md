@@ -48,7 +48,7 @@ sign-off command's or the project's own checks.
 | Scan shift | every chain shifts | 33 chains, 19,014 flops, longest 590, no mismatch (R1, and CI on the release layout) | `make scan-shift-check` |
 | Final netlist against the RTL | equivalent | EQUIVALENT (CI on the release layout) | `make equivalence-final` |
 | Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (R1) | sign-off command, electrical |
-| Static IR drop per rail | 3% | 1.83% (VDD, 12.8 mV), 2.54% (VSS, 17.8 mV, at a register file), an estimate (R1) | sign-off command, ir |
+| Static IR drop per rail | 3% | 1.84% (VDD, 12.9 mV), 2.54% (VSS, 17.8 mV, at a register file), an estimate (release layout) | sign-off command, ir |
 | Power | none (estimate for chip planning) | 328.3 mW at TT on `test=workload`, 84% in the register files (an estimate; release layout) | sign-off command, power; `make power-figures` |
 | DRC | no class beyond a stock block's | no judged marker in 100 of 496 windows (258 rules; R1) | sign-off command, drc |
 | Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS on R1, 29 passed; on the release layout, see *Release 1.0* | `make signoff SIGNOFF_BARS=--release` |
