@@ -232,10 +232,10 @@ that decided something is named in the last column.
      - *Release bars*
    * - Release 1.0
      - f4d9ab5 (flow 921637a)
-     - whole sign-off with ``--release``
-     - run under way
+     - whole sign-off with ``--release``, 23 checks passed, rest running
+     - +3.55 (flow); sign-off +16.1
      - 0 (flow)
-     - run under way
+     - sign-off +8.30
      - n/a
      - 0
      - 18,685 (sign-off)

@@ -164,5 +164,22 @@ and failed none in 41 min, beside the sign-off runs.
      - 368.6 and 55.4 ps
 
 The whole release run of commit 921637a, which holds the corrected case,
-was started from a clean checkout at 00:57 and was still going when this
-record was written.
+was started from a clean checkout at 00:57. When this record was written, 23
+checks had passed and none had failed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1897 s
+   PASS  ir           2 of 2 items passed, 2836 s
+   PASS  gatesim      24 of 24 items passed, 3313 s
+   PASS  drc          3 of 3 items passed, 3863 s
+   PASS  mutants      2 of 2 items passed, 4108 s
+
+``clocks`` was still running (it took 8,694 s on R1, most of it the timing
+of port skew at SS, and passed there on the same clock tree), and ``sdc``,
+``constrained``, ``exceptions``, ``goals`` and ``record`` had not yet been
+reported, so this run's verdict is not recorded here. Beside it,
+``signoff run --only drc`` with ``--seed 2`` to ``--seed 5`` on the release
+layout each passed on another draw of 100 windows (17 to 18 min each), and
+``--only lock,design,bench,mutants --seed 2`` at 921637a caught 30 of 30 and
+19 of 20 mutants, mutant 105 again the survivor.

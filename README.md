@@ -14,13 +14,16 @@ configuration and counters. It is one flat level in ASAP7, with `core_clk` at
 under way when this was written.** The RTL is frozen (see below). The last
 whole sign-off that ended, `signoff run --release` on R1 (commit faecf5d),
 gave SIGNOFF PASS with every own check passing. The release layout differs
-from R1 only in the ECO's hold repair. On it the sign-off command's slack,
-electrical, placement, routing, power and IR checks passed. The whole
-release run of commit 0ef6bea failed `gatesim`, on a testbench case that has
-been corrected since, and was stopped there (*Release 1.0* below). Register-file timing, power
-and drop are estimates, because the SRAMs have only a typical timing view and
-no power model. The open items, one equivalent mutant and two output bits
-that miss their budget at a top timed from the Liberty views, are listed in
+from R1 only in the ECO's hold repair. Its own release run (`make signoff
+SIGNOFF_BARS=--release` from a clean checkout of 921637a) had passed all 23
+checks that had ended by then, `gatesim`, `drc`, `mutants`, `slack`,
+`electrical` and `ir` among them, with none failed; `clocks` (2 h 25 min of
+port-skew timing on R1, where it passed on the same tree) and the checks
+after it were still running, so the release layout has no SIGNOFF PASS of a
+whole run yet (*Release 1.0* below). Register-file timing, power and drop
+are estimates, because the SRAMs have only a typical timing view and no power
+model. The open items, one equivalent mutant and two output bits that miss
+their budget at a top timed from the Liberty views, are listed in
 `signoff/pending`; the run records are in `runs/`.
 
 ## Targets against results
@@ -50,8 +53,8 @@ sign-off command's or the project's own checks.
 | Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (R1) | sign-off command, electrical |
 | Static IR drop per rail | 3% | 1.84% (VDD, 12.9 mV), 2.54% (VSS, 17.8 mV, at a register file), an estimate (release layout) | sign-off command, ir |
 | Power | none (estimate for chip planning) | 328.3 mW at TT on `test=workload`, 84% in the register files (an estimate; release layout) | sign-off command, power; `make power-figures` |
-| DRC | no class beyond a stock block's | no judged marker in 100 of 496 windows (258 rules; R1) | sign-off command, drc |
-| Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS on R1, 29 passed; on the release layout, see *Release 1.0* | `make signoff SIGNOFF_BARS=--release` |
+| DRC | no class beyond a stock block's | no judged marker in five draws of 100 of the 496 windows (release layout; 258 rules) | sign-off command, drc |
+| Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS on R1, 29 passed; on the release layout 23 checks passed and the rest were still running (*Release 1.0*) | `make signoff SIGNOFF_BARS=--release` |
 
 ## RTL freeze
 
@@ -152,7 +155,7 @@ These runs were made from clean checkouts, with `build/` empty:
 | --- | --- | --- |
 | `signoff run --release` on R1 (after `make eco`), then `make own-checks` | faecf5d | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; own checks pass; 2 h 25 min |
 | `make signoff SIGNOFF_BARS=--release` | 0ef6bea | `gatesim` failed (`test=tile` on both netlists from random starts, a testbench fault, fixed in 9d18c2e), and the run was stopped there; every check that had ended before it, `slack`, `electrical`, `ir`, `routing` and `power` among them, passed |
-| `make signoff SIGNOFF_BARS=--release` | 921637a | under way when this was written |
+| `make signoff SIGNOFF_BARS=--release` | 921637a | still running when this was written: 23 checks passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical), none failed; `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` not yet reported |
 | `make handoff`, `make check-handoff-bad handoff-compare handoff-compare-bad` | 0ef6bea | every view passes its check and every bad input fails it; every port of the timing views within 2 ps of the flat block or with a named cause |
 | `signoff run --only placement,routing,power,slack --record` on that layout | 0ef6bea | 4 passed; `runs/signoff.csv` is its record |
 | `.ci/run` with an empty HOME | 0ef6bea | 20 passed, 0 failed, 41 min beside the sign-off runs |
@@ -182,7 +185,7 @@ These gaps stand with the sign-off above and are not covered by any run:
 - The register files are empty cells in the GDS, since the kit has no layout
   for them, and have only a typical timing view (derated by 10%) and no power
   model. Their timing, the block's power and the IR drop are estimates.
-- The sign-off command's DRC deck ran on 100 of the die's 496 windows.
+- The sign-off command's DRC deck runs on 100 of the die's 496 windows a run. On the release layout it passed in five draws (the release run and `--only drc --seed 2` to `--seed 5`), which may overlap, so at most 500 window checks and fewer distinct windows were covered.
 - Its equivalence check of the final netlist rests on 20,000 random cycles for
   5 of 63,219 compare points (`u_config_regs.core_read_data`), so it is not a
   full proof there. The project's own proof (`make equivalence-final`) holds
