@@ -302,4 +302,5 @@ has its test or run like the rows above.
        comparison of each port with the flat block.
      - ``make check-handoff``, ``make handoff-compare``
      - run; every port within 2 ps or with a named cause; two
-       ``tls_rsp_data`` bits miss by up to 2.4 ps at a top
+       ``tls_rsp_data`` bits miss setup by 3.72 and 0.47 ps at a top
+       (release layout)

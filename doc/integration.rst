@@ -556,9 +556,12 @@ Status
 
 .. admonition:: Signed off
 
-   The RTL is frozen at commit f4d9ab5. The run records in ``runs/`` and the
-   README's *Release 1.0* give the sign-off runs behind these views. The
-   register files' timing, and the block's power and IR drop, are estimates,
-   because the SRAMs have only a typical timing view and no power model. One
-   mutant of the testbench's second draw survives and is equivalent at the
-   ports, as ``signoff/pending`` explains.
+   The RTL is frozen at commit f4d9ab5. Release 1.0 is commit 921637a, whose
+   whole sign-off with the release bars, from a clean checkout, gave SIGNOFF
+   PASS. The run records in ``runs/`` and the README's *Release 1.0* give the
+   runs behind these views. The register files' timing, and the block's
+   power and IR drop, are estimates, because the SRAMs have only a typical
+   timing view and no power model. One mutant of the testbench's second draw
+   survives and is equivalent at the ports, and two ``tls_rsp_data`` bits
+   miss their setup budget at a top by up to 3.72 ps (*Timing views at the
+   top*), as ``signoff/pending`` explains.

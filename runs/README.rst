@@ -230,13 +230,13 @@ that decided something is named in the last column.
      - 0
      - 18,685 (sign-off)
      - *Release bars*
-   * - Release 1.0
+   * - Release 1.0, clean checkout
      - f4d9ab5 (flow 921637a)
-     - whole sign-off with ``--release``, 23 checks passed, rest running
+     - ECO, GDS, whole sign-off with ``--release``: SIGNOFF PASS, 29 passed; own checks pass
      - +3.55 (flow); sign-off +16.1
      - 0 (flow)
-     - sign-off +8.30
-     - n/a
+     - +12.6 SS, +10.1 FF (flow); sign-off +8.30
+     - 15 gcell edges over capacity at global route, all with free tracks
      - 0
      - 18,685 (sign-off)
      - *Release bars*

@@ -164,22 +164,74 @@ and failed none in 41 min, beside the sign-off runs.
      - 368.6 and 55.4 ps
 
 The whole release run of commit 921637a, which holds the corrected case,
-was started from a clean checkout at 00:57. When this record was written, 23
-checks had passed and none had failed:
+was first made from one clean checkout and stopped after 23 checks had
+passed and none had failed, while ``clocks`` (8,694 s on R1, most of it the
+timing of port skew at SS) was still running, so it gave no verdict. A second clean checkout of 921637a, with ``build/``
+empty, ran ``make signoff SIGNOFF_BARS=--release`` to its end in 2 h 42 min.
+Its routed DEF was the same file as those of both 0ef6bea checkouts. The
+lines that decide it:
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 1897 s
-   PASS  ir           2 of 2 items passed, 2836 s
-   PASS  gatesim      24 of 24 items passed, 3313 s
-   PASS  drc          3 of 3 items passed, 3863 s
-   PASS  mutants      2 of 2 items passed, 4108 s
+   PASS  slack        36 of 36 items passed, 1504 s
+   PASS  gatesim      24 of 24 items passed, 4079 s
+   PASS  drc          3 of 3 items passed, 4844 s
+   PASS  mutants      2 of 2 items passed, 5110 s
+   PASS  clocks       16 of 16 items passed, 8870 s
+   PASS  sdc          21 of 21 items passed, 8874 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=18685 wire_length_um=1.7325e+06 power_mw=328.25
+            setup_slack_ns=0.016118 hold_slack_ns=0.008303 ...
+   SIGNOFF PASS pixel_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``clocks`` was still running (it took 8,694 s on R1, most of it the timing
-of port skew at SS, and passed there on the same clock tree), and ``sdc``,
-``constrained``, ``exceptions``, ``goals`` and ``record`` had not yet been
-reported, so this run's verdict is not recorded here. Beside it,
-``signoff run --only drc`` with ``--seed 2`` to ``--seed 5`` on the release
-layout each passed on another draw of 100 windows (17 to 18 min each), and
-``--only lock,design,bench,mutants --seed 2`` at 921637a caught 30 of 30 and
-19 of 20 mutants, mutant 105 again the survivor.
+The ``record`` check compared the run's figures with ``runs/signoff.csv`` of
+that commit, which still held R1's figures (hold 11.65 ps, cell area 18,794
+um²); every figure lay within 2% (a slack within 2% of the period). The own
+checks that ``make signoff`` runs after the command then passed:
+
+.. code-block:: text
+
+   PASS SLVT share 21.2% is within the cap of 25%
+   PASS router DRC: 0 violations
+   PASS setup slack: slow 3.5 ps, fast 122.8 ps
+   PASS hold slack: slow 12.6 ps, fast 10.1 ps
+   core_clk   SS       18921         368.6     55.4  ok
+   checked 4647 bits on 33 chains, 718 cycles, 0 mismatches
+   FOUR STATE PASS: 414 core cycles checked after reset
+   Verdict: EQUIVALENT (exit 0)
+
+In the same checkout ``make handoff`` (4 min, with the layout already built),
+``make check-handoff-bad`` and ``make handoff-compare handoff-compare-bad``
+passed. Every view was the same file as that of the 0ef6bea checkout, and
+the comparison gave the same counts and the same two ``tls_rsp_data`` misses
+at a top (3.72 and 0.47 ps).
+
+Beside these runs, ``signoff run --only drc`` with ``--seed 2`` to ``--seed
+9`` on the release layout each passed on another draw of 100 windows (16 to
+21 min each), and ``--only lock,design,bench,mutants --seed 2`` at 921637a
+caught 30 of 30 and 19 of 20 mutants, mutant 105 again the survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area
+   * - Flow, after the ECO, SS
+     - +3.5
+     - 0
+     - +12.6 (SS), +10.1 (FF)
+     - 15 gcell edges at global route, all with free tracks
+     - 0 (router)
+     - n/a
+   * - Sign-off, worst of SS, TT and FF in both modes
+     - +16.12
+     - 0
+     - +8.30
+     - n/a
+     - no judged marker (100 windows)
+     - 18,685 um²

@@ -10,18 +10,12 @@ configuration and counters. It is one flat level in ASAP7, with `core_clk` at
 
 ![Routed layout after the timing ECO](runs/images/routed.png)
 
-**Status: release 1.0 is commit 921637a, and its whole release run was still
-under way when this was written.** The RTL is frozen (see below). The last
-whole sign-off that ended, `signoff run --release` on R1 (commit faecf5d),
-gave SIGNOFF PASS with every own check passing. The release layout differs
-from R1 only in the ECO's hold repair. Its own release run (`make signoff
-SIGNOFF_BARS=--release` from a clean checkout of 921637a) had passed all 23
-checks that had ended by then, `gatesim`, `drc`, `mutants`, `slack`,
-`electrical` and `ir` among them, with none failed; `clocks` (2 h 25 min of
-port-skew timing on R1, where it passed on the same tree) and the checks
-after it were still running, so the release layout has no SIGNOFF PASS of a
-whole run yet (*Release 1.0* below). Register-file timing, power and drop
-are estimates, because the SRAMs have only a typical timing view and no power
+**Status: signed off. Release 1.0 is commit 921637a.** `make signoff
+SIGNOFF_BARS=--release` from a clean checkout of 921637a, with `build/`
+empty, rebuilt the layout and gave SIGNOFF PASS under the release bars (29
+checks passed, 5 not applicable), and every own check passed after it. The
+RTL is frozen (see below). Register-file timing, power and drop are
+estimates, because the SRAMs have only a typical timing view and no power
 model. The open items, one equivalent mutant and two output bits that miss
 their budget at a top timed from the Liberty views, are listed in
 `signoff/pending`; the run records are in `runs/`.
@@ -53,8 +47,8 @@ sign-off command's or the project's own checks.
 | Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (R1) | sign-off command, electrical |
 | Static IR drop per rail | 3% | 1.84% (VDD, 12.9 mV), 2.54% (VSS, 17.8 mV, at a register file), an estimate (release layout) | sign-off command, ir |
 | Power | none (estimate for chip planning) | 328.3 mW at TT on `test=workload`, 84% in the register files (an estimate; release layout) | sign-off command, power; `make power-figures` |
-| DRC | no class beyond a stock block's | no judged marker in five draws of 100 of the 496 windows (release layout; 258 rules) | sign-off command, drc |
-| Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS on R1, 29 passed; on the release layout 23 checks passed and the rest were still running (*Release 1.0*) | `make signoff SIGNOFF_BARS=--release` |
+| DRC | no class beyond a stock block's | no judged marker in nine draws of 100 of the 496 windows (release layout; 258 rules) | sign-off command, drc |
+| Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS, 29 passed, own checks pass (release commit 921637a, clean checkout; also R1) | `make signoff SIGNOFF_BARS=--release` |
 
 ## RTL freeze
 
@@ -155,10 +149,12 @@ These runs were made from clean checkouts, with `build/` empty:
 | --- | --- | --- |
 | `signoff run --release` on R1 (after `make eco`), then `make own-checks` | faecf5d | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; own checks pass; 2 h 25 min |
 | `make signoff SIGNOFF_BARS=--release` | 0ef6bea | `gatesim` failed (`test=tile` on both netlists from random starts, a testbench fault, fixed in 9d18c2e), and the run was stopped there; every check that had ended before it, `slack`, `electrical`, `ir`, `routing` and `power` among them, passed |
-| `make signoff SIGNOFF_BARS=--release` | 921637a | still running when this was written: 23 checks passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical), none failed; `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` not yet reported |
+| `make signoff SIGNOFF_BARS=--release` | 921637a | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; `record` within 2% of `runs/signoff.csv`; own checks pass; 2 h 42 min (the layout rebuilt in 10 min) |
+| `make handoff`, `make check-handoff-bad handoff-compare handoff-compare-bad` (same checkout) | 921637a | all pass; every hand-off view is the same file as 0ef6bea's, and the comparison gave the same figures |
 | `make handoff`, `make check-handoff-bad handoff-compare handoff-compare-bad` | 0ef6bea | every view passes its check and every bad input fails it; every port of the timing views within 2 ps of the flat block or with a named cause |
 | `signoff run --only placement,routing,power,slack --record` on that layout | 0ef6bea | 4 passed; `runs/signoff.csv` is its record |
 | `.ci/run` with an empty HOME | 0ef6bea | 20 passed, 0 failed, 41 min beside the sign-off runs |
+| CI (`.ci/run`) on landing | 00a4177 (921637a with later records and documents) | passed, 37 min |
 
 The hand-off is what `make handoff` writes into `build/handoff/` from the
 release layout: the GDS (the register files are empty cells, to be merged
@@ -169,8 +165,9 @@ tables. With the floorplan scripts in `flow/`, the east-edge order in
 that is the delivery to the shader-core owner. To rebuild it, check out the
 release commit with an empty `build/` and run `make handoff`; `make signoff
 SIGNOFF_BARS=--release` repeats the release run. The flow is deterministic at
-its pinned thread counts: two checkouts built the same routed DEF, byte for
-byte, and GDS files that differ only in the time stamps of their records.
+its pinned thread counts: three checkouts (two of 0ef6bea, one of 921637a)
+built the same routed DEF, byte for byte, and GDS files that differ only in
+the time stamps of their records.
 
 Open at the release, and listed in `signoff/pending`: mutant 105 of the
 second mutant draw, equivalent at the ports, and two bits of `tls_rsp_data`
@@ -185,7 +182,11 @@ These gaps stand with the sign-off above and are not covered by any run:
 - The register files are empty cells in the GDS, since the kit has no layout
   for them, and have only a typical timing view (derated by 10%) and no power
   model. Their timing, the block's power and the IR drop are estimates.
-- The sign-off command's DRC deck runs on 100 of the die's 496 windows a run. On the release layout it passed in five draws (the release run and `--only drc --seed 2` to `--seed 5`), which may overlap, so at most 500 window checks and fewer distinct windows were covered.
+- The sign-off command's DRC deck runs on 100 of the die's 496 windows a run.
+  On the release layout it passed in nine draws (the release run and `--only
+  drc --seed 2` to `--seed 9`). Draws may overlap, and the command does not
+  report which windows it drew, so some windows of the die may never have
+  been checked.
 - Its equivalence check of the final netlist rests on 20,000 random cycles for
   5 of 63,219 compare points (`u_config_regs.core_read_data`), so it is not a
   full proof there. The project's own proof (`make equivalence-final`) holds
