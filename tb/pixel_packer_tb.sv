@@ -1841,6 +1841,10 @@ module pixel_packer_tb;
     return quad(x, y, state, primitive_next++, coverage);
   endfunction
 
+  function automatic logic [47:0] crowded_quad(logic [9:0] position, int state);
+    return quad(position[4:0], position[9:5], state, primitive_next++, 4'(random_next()) | 4'h1);
+  endfunction
+
   `include "pixel_packer_tb_tests.svh"
   `include "pixel_packer_tb_tile_pins.svh"
 

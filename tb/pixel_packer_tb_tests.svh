@@ -53,7 +53,7 @@ task automatic test_random();
   // Between them the codes differ in every bit of the state field.
   int state_codes[4] = '{10'h155, 10'h2aa, 10'h3c3, 10'h03c};
   int hold_left;
-  max_cycles = 40000;
+  max_cycles = 60000;
   shader_depth = random_chance(50) ? 1 + random_below(4) : 10 + random_below(24);
   shader_consume_percent = 40 + random_below(61);
   shader_delay_min = 1;
@@ -70,18 +70,39 @@ task automatic test_random();
   set_timeout(timeouts[random_below(7)]);
   $display("TIMEOUT %0d", tmo_hi);
 
-  for (int phase = 0; phase < 8; phase++) begin
+  for (int phase = 0; phase < 14; phase++) begin
     int base_x;
     int base_y;
     int state;
     int guard;
+    int crowded;
+    logic [9:0] few[8];
+    crowded = phase >= 8;
     base_x = random_below(29);
     base_y = random_below(29);
     state = state_codes[random_below(4)];
-    for (int index = 0; index < 400; index++) begin
-      if (random_chance(8))
-        state = state_codes[random_below(4)];
-      offer_q.push_back(random_quad(base_x, base_y, state));
+    // Crowded phases, after the first eight, put 160 quads on eight positions
+    // and change the state at every other quad, so the window fills with
+    // same-position quads of different states behind credit stalls. The
+    // positions are a 4x2 block in even phases and drawn from the whole tile
+    // in odd ones.
+    if (crowded) begin
+      foreach (few[i])
+        if (phase % 2 == 0)
+          few[i] = {5'(base_y + i / 4), 5'(base_x + i % 4)};
+        else
+          few[i] = 10'(random_next());
+      for (int index = 0; index < 160; index++) begin
+        if (random_chance(50))
+          state = state_codes[random_below(4)];
+        offer_q.push_back(crowded_quad(few[random_below(8)], state));
+      end
+    end else begin
+      for (int index = 0; index < 400; index++) begin
+        if (random_chance(8))
+          state = state_codes[random_below(4)];
+        offer_q.push_back(random_quad(base_x, base_y, state));
+      end
     end
     quad_mode = 2;
     quad_idle_percent = random_below(60);
@@ -93,7 +114,7 @@ task automatic test_random();
         hold_left--;
         if (hold_left == 0)
           credit_hold = 1'b0;
-      end else if (random_chance(1)) begin
+      end else if (random_chance(crowded ? 4 : 1)) begin
         credit_hold = 1'b1;
         hold_left = 10 + random_below(80);
       end
