@@ -304,3 +304,14 @@ has its test or run like the rows above.
      - run; every port within 2 ps or with a named cause; two
        ``tls_rsp_data`` bits miss setup by 3.72 and 0.47 ps at a top
        (release layout)
+   * - C-9
+     - Random runs rarely hold same-position quads of different states
+     - A third mutant draw (``--seed 3``) at the release commit left three
+       mutants of the window's pair bits and the packer's rank alive
+       (16, 17, 102), none equivalent.
+     - minor
+     - Six crowded phases added to the random runs after their first eight.
+       Mutant 17 still survives.
+     - ``test=random`` (seeds 1 and 2), mutants ``--seed 3``
+     - run; 29 of 30 and 20 of 20 at d30edb7, mutant 17 listed in
+       ``signoff/pending``

@@ -211,6 +211,17 @@ Beside these runs, ``signoff run --only drc`` with ``--seed 2`` to ``--seed
 21 min each), and ``--only lock,design,bench,mutants --seed 2`` at 921637a
 caught 30 of 30 and 19 of 20 mutants, mutant 105 again the survivor.
 
+A third draw, ``--only lock,design,bench,mutants --seed 3`` at 921637a,
+caught 28 of 30 and 19 of 20 (above the bars) and left mutants 16, 17 and
+102 alive, none equivalent (``signoff/pending``). All three need
+same-position quads of different states, or a nearly full window, in one
+particular entry or column. After the release the random runs gained six
+crowded phases behind their first eight (commit d30edb7). The third draw
+then caught 29 of 30 and 20 of 20, the default draw 30 of 30 and 20 of 20
+and the second 30 of 30 and 19 of 20; mutant 17 still survives. A first
+trial that replaced three of the original phases caught 17 but lost mutant
+29 of two draws, so the original phases were kept unchanged.
+
 .. list-table::
    :header-rows: 1
 

@@ -33,7 +33,7 @@ sign-off command's or the project's own checks.
 | Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um², 55.5% at the floorplan | floorplan check, sign-off goals |
 | Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
 | Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion (R1) | sign-off command, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (R1); a second draw (`--seed 2`) 30 of 30, 19 of 20 at the release commit 921637a (105 left, equivalent at the ports, see `signoff/pending`) | sign-off command, mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (R1, and at d30edb7); a second draw (`--seed 2`) 30 of 30, 19 of 20 at 921637a and d30edb7 (105 left, equivalent at the ports); a third draw (`--seed 3`) 28 of 30, 19 of 20 at 921637a and 29 of 30, 20 of 20 at d30edb7 (17 left, not equivalent; see `signoff/pending`) | sign-off command, mutants |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns (RTL f4d9ab5) | flow, `3_place_timing.rpt` |
@@ -172,7 +172,10 @@ the time stamps of their records.
 Open at the release, and listed in `signoff/pending`: mutant 105 of the
 second mutant draw, equivalent at the ports, and two bits of `tls_rsp_data`
 that miss their setup budget by 3.72 and 0.47 ps at a top timed from the
-slow Liberty view, though the flat block meets them. *What is not checked*
+slow Liberty view, though the flat block meets them. A third mutant draw
+run after the release (`--seed 3` at 921637a, 28 of 30 and 19 of 20) left
+mutants 16, 17 and 102 alive; a later bench (d30edb7) catches 16 and 102,
+and 17 is listed. *What is not checked*
 below lists the rest.
 
 ## What is not checked
@@ -223,6 +226,12 @@ These gaps stand with the sign-off above and are not covered by any run:
   tile port take a bank's read data only in the cycle after the edge at
   which the register loads a granted read's row. The sign-off command's proof cuts the macros
   out and cannot show this, so the mutant stays listed in `signoff/pending`.
+- Mutant 17 of the third mutant draw (`--seed 3`) survives: the same-state
+  bit of window entries 3 and 5 inverted in the packer's rank. It is not
+  equivalent, and no run has yet filled entry 3 while entry 5 waits in
+  another bank with the same state. The crowded random phases that caught
+  mutants 16 and 102 of that draw were added after the release (commit
+  d30edb7), so release 1.0's bench at 921637a does not have them.
 - The hand-off Liberty cannot carry the reset bounds, which ignore clock
   latency, nor the flat block's credit for the clock path that an output's
   launch register shares with the budgets' reference register (5.5 to 31.6
