@@ -4,7 +4,8 @@
 # The source SDC is run with every SDC command recorded instead of applied,
 # so its variables, loops and sums come out as plain values. The sign-off
 # helper that it sources is not read, and at_mean_arrival is answered from
-# the arrival that flow/handoff_arrival.tcl measured at this corner.
+# the reference register's arrivals that flow/handoff_arrival.tcl measured at
+# this corner.
 
 if {[llength $argv] != 5} {
   puts stderr "usage: handoff_sdc.tcl SOURCE_SDC HELPER ARRIVAL CORNER OUT"
@@ -21,7 +22,8 @@ if {$header ne "clock mean reference early late"} {
   exit 1
 }
 while {[gets $stream line] >= 0} {
-  if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+  set numbers [lmap index {1 3 4} {string is double -strict [lindex $line $index]}]
+  if {[llength $line] != 5 || 0 in $numbers} {
     puts stderr "handoff_sdc: $arrival_file: unparsed line '$line'"
     exit 1
   }
@@ -102,15 +104,25 @@ proc ::handoff::record {command args} {
   dict lappend written [site] [join [concat [list $command] [lmap value $args {word $value}]] " "]
 }
 
-# The budgets' clock words carry -mean_arrival CLOCK from at_mean_arrival.
-# Inputs launch that much later and outputs are captured that much later,
-# so the arrival is added to input delays and taken from output delays.
+# The budgets' clock words carry -reference_arrival CLOCK from
+# at_mean_arrival. Sign-off launches an input at the reference register's
+# late arrival for -max and its early one for -min, and captures an output at
+# its early arrival for -max and its late one for -min. The same arrival is
+# added to each input delay and taken from each output delay here. A delay
+# without -max or -min is written once for each.
 proc ::handoff::port_delay {command sign args} {
   set clock ""
-  set at [lsearch -exact $args -mean_arrival]
+  set at [lsearch -exact $args -reference_arrival]
   if {$at >= 0} {
     set clock [lindex $args $at+1]
     set args [lreplace $args $at $at+1]
+  }
+  if {$clock eq ""} {
+    record $command {*}$args
+    return
+  }
+  if {"-clock_fall" in $args} {
+    error "handoff_sdc: $command counts from the falling edge, and the arrivals are those of the rising edge: $args"
   }
 
   # The delay is the number that is no option's value
@@ -125,11 +137,29 @@ proc ::handoff::port_delay {command sign args} {
   if {$delay_at < 0} {
     error "handoff_sdc: $command without a delay: $args"
   }
-  if {$clock ne ""} {
-    set mean [lindex [dict get $::arrival $clock] 0]
-    lset args $delay_at [expr {[lindex $args $delay_at] + $sign * $mean}]
+
+  set sides {}
+  foreach side {-max -min} {
+    if {$side in $args} {
+      lappend sides $side
+    }
   }
-  record $command {*}$args
+  if {![llength $sides]} {
+    set sides {-max -min}
+  }
+  lassign [dict get $::arrival $clock] mean reference early late
+  foreach side $sides {
+    set edge [expr {$side eq "-max" ? "late" : "early"}]
+    if {$command eq "set_output_delay"} {
+      set edge [expr {$side eq "-max" ? "early" : "late"}]
+    }
+    set written $args
+    lset written $delay_at [expr {[lindex $args $delay_at] + $sign * [set $edge]}]
+    if {$side ni $args} {
+      set written [linsert $written 0 $side]
+    }
+    record $command {*}$written
+  }
 }
 
 # SDC commands
@@ -162,7 +192,7 @@ proc ::at_mean_arrival {clock} {
     error "handoff_sdc: no arrival of $clock in $::arrival_file"
   }
   dict lappend ::handoff::notes [::handoff::site] $clock
-  return [list -clock $clock -mean_arrival $clock]
+  return [list -clock $clock -reference_arrival $clock]
 }
 
 ::handoff::source_file $source_sdc
@@ -196,7 +226,7 @@ if {![string match "#*" [lindex $lines 0]] || ![regexp {^(.*) \((.*)\)$} $mode_t
 }
 set output {}
 lappend output "# $title, $corner corner ($units)"
-lappend output "# Written by scripts/handoff_sdc.tcl from [file tail $source_sdc] and the routed layout's clock arrival"
+lappend output "# Written by scripts/handoff_sdc.tcl from [file tail $source_sdc] and the routed layout's clock arrivals"
 set body {}
 set first 1
 foreach paragraph $paragraphs {
@@ -217,19 +247,21 @@ foreach paragraph $paragraphs {
   }
   if {[llength $noted]} {
     set figures {}
-    set registers {}
     foreach clock $noted {
-      lassign [dict get $::arrival $clock] mean reference
-      lappend figures "$clock [::handoff::number $mean] ps"
-      lappend registers "$reference ($clock)"
+      lassign [dict get $::arrival $clock] mean reference early late
+      lappend figures "[::handoff::number $early] and [::handoff::number $late] ps for $clock at $reference"
     }
-    set note "Port budgets count from the mean clock arrival of the routed registers\
-      at this corner, [join $figures { and }]. The arrival is added to every input delay\
-      and taken from every output delay below, so the clocks must be propagated. The\
-      registers nearest the mean are [join $registers {, }]."
+    set note "Port budgets count from the clock arrival of the reference register\
+      that sign-off takes, the routed register nearest the mean arrival. Its\
+      early and late arrivals at this corner, with the derates of this file, are\
+      [join $figures {, and }]. Each input's maximum delay adds the late arrival\
+      and its minimum delay the early one. Each output's maximum delay takes off\
+      the early arrival and its minimum delay the late one. Timed with\
+      propagated clocks, no port reads more slack than in sign-off, which\
+      also credits the clock path that a port's register shares with the\
+      reference register."
     lappend body {*}[::handoff::wrap $note]
-    lappend body "set_propagated_clock \[all_clocks\]"
-    lappend body ""
+    lappend body "set_propagated_clock \[all_clocks\]" {*}$commands ""
   } elseif {[llength $commands]} {
     lappend body {*}$comments {*}$commands ""
   }
