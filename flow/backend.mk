@@ -103,9 +103,11 @@ HANDOFF_MODES := func shift
 HANDOFF_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_RCX_INDEX := 0
 
-# Each mode's SDC is written at each corner as plain SDC, with the mean
-# register clock arrival that the helper would find there as a number
-HANDOFF_SDC_HELPER := $(shell sed -n 's/^source //p' constraints/pixel_packer_func.sdc)
+# Each mode's SDC is written at each corner as plain SDC, with the clock
+# arrival of the budgets' reference register that the helper would find
+# there as numbers
+HANDOFF_MODE_SDC_DIR ?= constraints
+HANDOFF_SDC_HELPER = $(shell sed -n 's/^source //p' $(HANDOFF_MODE_SDC_DIR)/pixel_packer_func.sdc)
 
 # The timing views take the flow's constraints without the input drivers.
 # The router's views are tables over the slew at every pin, the clock pins
@@ -134,10 +136,10 @@ handoff-views:
 	    $(HANDOFF_DIR)/pixel_packer_$$corner.lib || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF_FLOW) CORNERS=$$corner HANDOFF_MODE_SDC=$(abspath constraints/pixel_packer_$$mode.sdc) \
+	  $(HANDOFF_FLOW) CORNERS=$$corner HANDOFF_MODE_SDC=$(abspath $(HANDOFF_MODE_SDC_DIR)/pixel_packer_$$mode.sdc) \
 	    HANDOFF_ARRIVAL=$(HANDOFF_WORK)/arrival_$${mode}_$$corner.txt run RUN_SCRIPT=$(abspath flow/handoff_arrival.tcl) \
 	    RUN_LOG_NAME_STEM=handoff_arrival_$${mode}_$$corner || exit 1; \
-	  tclsh scripts/handoff_sdc.tcl constraints/pixel_packer_$$mode.sdc $(HANDOFF_SDC_HELPER) \
+	  tclsh scripts/handoff_sdc.tcl $(HANDOFF_MODE_SDC_DIR)/pixel_packer_$$mode.sdc $(HANDOFF_SDC_HELPER) \
 	    $(HANDOFF_WORK)/arrival_$${mode}_$$corner.txt $$corner $(HANDOFF_DIR)/pixel_packer_$${mode}_$$corner.sdc || exit 1; \
 	done; done
 	$(PYTHON) scripts/handoff_tables.py --def $(FLOW_ECO_RESULTS)/6_final.def --pin-order flow/pin_order.txt \
@@ -190,7 +192,9 @@ check-handoff-bad:
 # Each port's worst setup and hold slack, or each clock's earliest and latest
 # register arrival, of a top around the timing view against the flat block
 # (hand-off netlist and SPEF), at each corner and in each mode, one session
-# each. The top's constraints are the modes' own, applied at its ports.
+# each. The top's constraints are the modes' own, applied at its ports. The
+# flat block is also timed under each hand-off SDC, which must read no port
+# more than 2 ps kinder than the mode's own SDC does.
 HANDOFF_COMPARE := $(abspath build/backend/handoff_compare)
 HANDOFF_COMPARE_TOP := $(HANDOFF_COMPARE)/pixel_packer_top.v
 # Bounds that ignore clock latency, which the view cannot carry
@@ -198,6 +202,9 @@ HANDOFF_BOUND_PORTS := core_rst_n ring_rst_n
 COMPARE_FLOW = $(HANDOFF_FLOW) COMPARE_TOP=$(HANDOFF_COMPARE_TOP)
 COMPARE_PORTS = $(PYTHON) scripts/handoff_compare.py $(addprefix --corner ,$(HANDOFF_CORNERS)) \
   $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --bound ,$(HANDOFF_BOUND_PORTS)) --listed flow/handoff_listed.txt
+
+COMPARE_HANDOFF_SDC = $(PYTHON) scripts/handoff_sdc_compare.py $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+  $(addprefix --mode ,$(HANDOFF_MODES))
 
 .PHONY: handoff-compare handoff-compare-bad
 
@@ -208,9 +215,12 @@ handoff-compare:
 	  -o $(HANDOFF_COMPARE_TOP)
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
-	    for kind in flat top; do \
-	      sdc=$(abspath constraints/pixel_packer_$$mode.sdc); \
-	      test $$kind = flat || sdc=$(abspath tests/cases/handoff_top_$$mode.sdc); \
+	    for kind in flat top handoff; do \
+	      case $$kind in \
+	        flat) sdc=$(abspath $(HANDOFF_MODE_SDC_DIR)/pixel_packer_$$mode.sdc) ;; \
+	        top) sdc=$(abspath tests/cases/handoff_top_$$mode.sdc) ;; \
+	        handoff) sdc=$(HANDOFF_DIR)/pixel_packer_$${mode}_$$corner.sdc ;; \
+	      esac; \
 	      $(COMPARE_FLOW) CORNERS=$$corner COMPARE_KIND=$$kind COMPARE_SDC=$$sdc \
 	        COMPARE_CSV=$(HANDOFF_COMPARE)/$${kind}_$${corner}_$$mode.csv \
 	        COMPARE_ARRIVAL=$(HANDOFF_COMPARE)/arrival_$${corner}_$$mode.tcl \
@@ -220,7 +230,10 @@ handoff-compare:
 	  done; \
 	done
 	$(COMPARE_PORTS) --dir $(HANDOFF_COMPARE) --summary $(HANDOFF_COMPARE)/summary.csv | tee $(HANDOFF_COMPARE)/summary.txt; \
-	  exit $${PIPESTATUS[0]}
+	  status=$${PIPESTATUS[0]}; \
+	  $(COMPARE_HANDOFF_SDC) --dir $(HANDOFF_COMPARE) --summary $(HANDOFF_COMPARE)/handoff_summary.csv \
+	    | tee $(HANDOFF_COMPARE)/handoff_summary.txt; \
+	  test $$status -eq 0 -a $${PIPESTATUS[0]} -eq 0
 
 # The comparison must refuse a top whose slack at one port moved by 5 ps
 HANDOFF_COMPARE_BAD := $(BACKEND_CHECKS)/handoff_compare_bad

@@ -1,5 +1,6 @@
-# Worst setup and hold slack at every port, of the flat block or of a top
-# around its timing view, at one corner and in one mode
+# Worst setup and hold slack at every port, of the flat block under a mode's
+# own SDC or under its hand-off SDC, or of a top around its timing view, at
+# one corner and in one mode
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set view_corner $::env(CORNERS)
@@ -12,7 +13,7 @@ set arrival_file $::env(COMPARE_ARRIVAL)
 
 # Views of the cells, and of the block at the top
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-if {$kind ne "flat"} {
+if {$kind eq "top"} {
   lappend lefs [file join $::env(HANDOFF_DIR) pixel_packer.lef]
 }
 foreach lef $lefs {
@@ -41,12 +42,22 @@ if {$kind eq "flat"} {
     puts $stream "set block_arrival($clock,late) [get_property $reference arrival_max_rise]"
   }
   close $stream
-} else {
+} elseif {$kind eq "handoff"} {
+  # The hand-off SDC as a neighbour reads it, with the clocks as it sets them
+  read_verilog [file join $::env(HANDOFF_DIR) pixel_packer.v]
+  link_design pixel_packer
+  set spef [file join $::env(HANDOFF_DIR) pixel_packer_$view_corner.spef]
+  read_spef $spef
+  read_sdc $::env(COMPARE_SDC)
+  read_spef $spef
+} elseif {$kind eq "top"} {
   read_liberty -corner $view_corner [file join $::env(HANDOFF_DIR) pixel_packer_$view_corner.lib]
   read_verilog $::env(COMPARE_TOP)
   link_design pixel_packer_top
   source $arrival_file
   read_sdc $::env(COMPARE_SDC)
+} else {
+  utl::error FLW 989 "Unknown comparison kind '$kind'."
 }
 
 proc port_slacks {} {
