@@ -206,7 +206,7 @@ COMPARE_PORTS = $(PYTHON) scripts/handoff_compare.py $(addprefix --corner ,$(HAN
 COMPARE_HANDOFF_SDC = $(PYTHON) scripts/handoff_sdc_compare.py $(addprefix --corner ,$(HANDOFF_CORNERS)) \
   $(addprefix --mode ,$(HANDOFF_MODES))
 
-.PHONY: handoff-compare handoff-compare-bad
+.PHONY: handoff-compare handoff-compare-bad handoff-sdc-kinder-bad
 
 handoff-compare:
 	rm -rf $(HANDOFF_COMPARE)
@@ -246,6 +246,29 @@ handoff-compare-bad:
 	  --listed flow/handoff_listed.txt --dir $(HANDOFF_COMPARE_BAD) --summary $(HANDOFF_COMPARE_BAD)/summary.csv \
 	  > $(HANDOFF_COMPARE_BAD)/compare.log
 	grep '^  unexplained: rd_credit hold' $(HANDOFF_COMPARE_BAD)/compare.log
+
+# The hand-off SDC check must refuse a file that gives one input 5 ps more
+# setup slack than sign-off, and a port table short of a port
+HANDOFF_SDC_KINDER_BAD := $(BACKEND_CHECKS)/handoff_sdc_kinder_bad
+
+handoff-sdc-kinder-bad:
+	rm -rf $(HANDOFF_SDC_KINDER_BAD)
+	mkdir -p $(HANDOFF_SDC_KINDER_BAD)/short
+	$(PYTHON) tests/cases/handoff_sdc_kinder.py $(HANDOFF_DIR)/pixel_packer_func_slow.sdc \
+	  $(HANDOFF_SDC_KINDER_BAD)/pixel_packer_func_slow.sdc --port rd_credit --side max --by-ps 5
+	cp $(HANDOFF_COMPARE)/flat_slow_func.csv $(HANDOFF_SDC_KINDER_BAD)/
+	$(COMPARE_FLOW) CORNERS=slow COMPARE_KIND=handoff COMPARE_SDC=$(HANDOFF_SDC_KINDER_BAD)/pixel_packer_func_slow.sdc \
+	  COMPARE_CSV=$(HANDOFF_SDC_KINDER_BAD)/handoff_slow_func.csv COMPARE_ARRIVAL=$(HANDOFF_SDC_KINDER_BAD)/arrival.tcl \
+	  run RUN_SCRIPT=$(abspath flow/handoff_compare.tcl) RUN_LOG_NAME_STEM=compare_handoff_kinder_bad \
+	  > $(HANDOFF_SDC_KINDER_BAD)/handoff_slow_func.log 2>&1
+	! $(PYTHON) scripts/handoff_sdc_compare.py --corner slow --mode func --dir $(HANDOFF_SDC_KINDER_BAD) \
+	  > $(HANDOFF_SDC_KINDER_BAD)/compare.log
+	grep '^  kinder: rd_credit setup' $(HANDOFF_SDC_KINDER_BAD)/compare.log
+	cp $(HANDOFF_COMPARE)/flat_slow_func.csv $(HANDOFF_SDC_KINDER_BAD)/short/
+	grep -v '^rd_credit,' $(HANDOFF_COMPARE)/handoff_slow_func.csv > $(HANDOFF_SDC_KINDER_BAD)/short/handoff_slow_func.csv
+	! $(PYTHON) scripts/handoff_sdc_compare.py --corner slow --mode func --dir $(HANDOFF_SDC_KINDER_BAD)/short \
+	  > $(HANDOFF_SDC_KINDER_BAD)/short/compare.log
+	grep "^FAIL slow func: ports in one table only: 1, such as \['rd_credit'\]" $(HANDOFF_SDC_KINDER_BAD)/short/compare.log
 
 # Where the margin of the ECO's layout lies: port paths, setup by class,
 # clock sinks, global route use and the hold buffers of each stage. The
