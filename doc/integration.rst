@@ -87,10 +87,9 @@ inside the block is at most 380 ps and its skew at most 60 ps at every corner
 core. R1 measures 368.6 ps and 55.4 ps at SS, 289.5 and 49.0 ps at TT and
 249.5 and 47.1 ps at FF (``make check-clock-tree``). The port budgets count
 from the mean clock arrival at the block's registers, 310.0 ps at the slow
-corner and 202.3 ps at the fast one in the release layout (*Deliverables*),
-so the shader
-core's and the load/store engine's port registers should see their clock at
-about the same time.
+corner and 202.3 ps at the fast one in the release layout
+(``flow/handoff_arrival.tcl``), so the shader core's and the load/store
+engine's port registers should see their clock at about the same time.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``core_clk`` and needs no balancing.
 In the ``shift`` mode both clocks run at 100 MHz.
@@ -309,8 +308,9 @@ results as they stand.
        ``pixel_packer_fast.spef``
    * - SDC
      - one per mode (``func``, ``shift``) and corner (``slow``, ``fast``),
-       plain SDC that reads alone, with the mean register clock arrival of
-       the corner written into every port delay
+       plain SDC that reads alone, with the early and late clock arrival of
+       the budgets' reference register at the corner written into the port
+       delays
      - ``make handoff``, ``build/handoff/pixel_packer_MODE_CORNER.sdc``,
        written by ``scripts/handoff_sdc.tcl`` from ``constraints/``
    * - Pin table
@@ -364,37 +364,35 @@ A few things to know when using them:
   says how each kind of port is treated and what the views cannot carry.
 * The kit has one set of extraction rules, so both SPEF files hold the same
   values.
-* The SDC files count each port budget from the mean clock arrival of the
-  block's registers at their corner, as the sign-off command's helper does,
-  but with the mean written in as a number. Each input delay is the budget
-  plus the mean, each output delay the budget minus it, so an output delay
-  can be negative. The files set propagated clocks. The release layout's means,
-  measured by ``flow/handoff_arrival.tcl`` on the hand-off parasitics in
-  ``make handoff-views``, are the same in both modes:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Clock
-       - Slow
-       - Fast
-     * - ``core_clk``
-       - 309.933 ps
-       - 202.332 ps
-     * - ``ring_clk``
-       - 128.581 ps
-       - 80.476 ps
-
-* Sign-off itself times the ports against the register nearest the mean,
-  named as ``-reference_pin``, and takes that register's late arrival for
-  the latest input and its early arrival for the earliest. In the release
-  layout these are
-  23.2 ps after and before the mean for ``core_clk`` at the slow corner, and
-  14.5 ps at the fast corner. Timed with the hand-off SDC, the block
-  therefore reads that much more input slack than sign-off gave it. At the
-  outputs sign-off credits the clock path that the launching register shares
-  with the reference register, so there the two readings differ by a few
-  picoseconds either way.
+* The SDC files count each port budget from the clock arrival of the
+  reference register that sign-off takes, which is the register whose
+  arrival is nearest the mean of the block's registers at that corner. The
+  arrivals are written in as numbers, with the block's derates in them. Each
+  input's maximum delay is the budget plus the register's late arrival, and
+  its minimum delay is the early arrival. Each output's maximum delay is the
+  budget less the early arrival, and its minimum delay less the late one, so
+  an output delay can be negative. These are the arrivals from which the
+  mode's own constraints launch an input and at which they capture an
+  output. They are measured by ``flow/handoff_arrival.tcl`` on the hand-off
+  parasitics in ``make handoff-views``, are the same in both modes, and for
+  the release layout are the figures in the table under *Timing views at the
+  top*. The files set propagated clocks.
+* Timed on the flat block (hand-off netlist and SPEF) in the router's
+  timer, an SDC file gives no port more slack than the mode's own
+  constraints do. Inputs read the same slack within 0.01 ps. Outputs read
+  less by the credit for the clock path that the launching register shares
+  with the reference register, which the mode's own constraints get because
+  they name that register, and which plain SDC cannot carry (its size is
+  given under *Timing views at the top*). OpenROAD, in which the sign-off
+  command times the block, counts the outputs' maximum delays more kindly
+  still, as described there. In the release layout, ``tls_rsp_data[227]``
+  and ``tls_rsp_data[185]`` therefore read -3.22 and -0.37 ps of setup slack
+  under the slow ``func`` SDC file, against 12.85 and 15.70 ps under the
+  mode's own constraints (``make handoff-compare``,
+  ``handoff_summary.txt``). These are the two bits that also miss at a top.
+  ``make handoff-compare`` times the flat block under each SDC file and
+  fails if any port reads more than 2 ps more slack than under the mode's
+  own constraints.
 
 Timing views at the top
 -----------------------

@@ -1,4 +1,5 @@
-# Mean register clock arrival of one mode at one corner of the handed-off layout
+# Mean register clock arrival of one mode at one corner of the handed-off
+# layout, and the early and late arrival of the budgets' reference register
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set view_corner $::env(CORNERS)
@@ -18,7 +19,8 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Mean of the registers, and the register that the budgets take as reference,
-# with its early and late arrival of the rising edge
+# with its early and late arrival of the rising edge. Both include the
+# derates, and the timer starts the budgets from the same figures.
 set stream [open $::env(HANDOFF_ARRIVAL) w]
 puts $stream "clock mean reference early late"
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
