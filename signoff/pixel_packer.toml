@@ -6,16 +6,23 @@ patience = 3
 
 [files]
 synth = "build/synth/pixel_packer.v"
-def = "build/flow/results/asap7/pixel_packer/eco/6_final.def"
-gds = "build/flow/results/asap7/pixel_packer/eco/6_final.gds"
+def = "build/flow/results/asap7/pixel_packer/timing_eco/6_final.def"
+gds = "build/flow/results/asap7/pixel_packer/timing_eco/6_final.gds"
+
+# Release 1.1 is a timing ECO on the routed layout of release 1.0, which
+# make rebuilds from the same files before the ECO. The ECO only sizes cells
+# and adds buffers, and moves no other cell.
+[frozen]
+start = "build/flow/results/asap7/pixel_packer/eco/6_final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "logic", "placement"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pixel_packer_func.sdc"]
+sdc = ["build/eco/constraints/pixel_packer_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pixel_packer_shift.sdc"]
+sdc = ["build/eco/constraints/pixel_packer_shift.sdc"]
 
 # The kit's model of the register file has other pin names than its LEF.
 [[macro]]

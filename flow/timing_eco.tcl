@@ -1,0 +1,275 @@
+# Timing ECO of release 1.1 on the release layout: port paths as a top times
+# them, with sizes and buffers only
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef [file join $::env(RESULTS_DIR) 6_eco_in.spef]
+if {![file exists $spef]} {
+  utl::error FLW 981 "No parasitics at $spef."
+}
+
+# Constraints of release 1.1, then the port budgets of the hand-off SDC at
+# the slow corner. Sign-off captures an output at the reference register's
+# late clock arrival, and a top captures it at the early one, about 35 ps
+# sooner at SS; the hand-off budgets take the early one, so repair sees the
+# outputs as a top does. Parasitics are read after the constraints, since
+# their port loads are timed right only then.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+read_sdc $::env(ECO_PORT_BUDGETS)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Worst port slacks as repair sees them
+proc port_report {title} {
+  set report [file join $::env(REPORTS_DIR) 6_eco_ports.rpt]
+  set stream [open $report a]
+  puts $stream $title
+  foreach direction {output input} {
+    set rows {}
+    foreach port [get_ports -filter "direction == $direction"] {
+      set slack [get_property $port slack_max]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        lappend rows [list [get_full_name $port] [format %.2f $slack]]
+      }
+    }
+    puts $stream "  least $direction setup: [lrange [lsort -real -index 1 $rows] 0 9]"
+  }
+  close $stream
+}
+close [open [file join $::env(REPORTS_DIR) 6_eco_ports.rpt] w]
+port_report "Before"
+set report [file join $::env(REPORTS_DIR) 6_eco.rpt]
+set stream [open $report w]
+puts $stream "Before"
+close $stream
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+
+# Cells and their nets' pins as they stand, to tell afterwards what changed
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Port paths under the margin, each sized up along its path, driver by
+# driver, where that gains slack at the port and leaves every other load of
+# the driver's input as it was or above the margin. The router's own setup
+# repair took back every step on these paths, which are few. The margin
+# allows for the difference between the view and the flat block at the top,
+# 2 ps at most on the release layout. SLVT is allowed for the few cells that
+# change, and the clock tree is kept.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+proc stronger_masters {master} {
+  if {![regexp {^(INV|BUF|HB[0-9])x?([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> family drive - threshold]} {
+    return {}
+  }
+  set drive [string map {p 0.} $drive]
+  if {[string match HB* $family]} {
+    set family BUF
+  }
+  set found {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+    set name [get_name $cell]
+    if {[regexp "^${family}x(\[0-9p\]+)f?_ASAP7_75t_(L|SL)\$" $name -> other -]
+        && [string map {p 0.} $other] >= $drive && [string map {p 0.} $other] <= 12 && $name ne $master} {
+      dict set found $name 1
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
+proc pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  expr {[string is double -strict $slack] ? $slack : 1e9}
+}
+
+proc size_port_path {port margin} {
+  set changes 0
+  for {set round 0} {$round < 4} {incr round} {
+    set port_slack [pin_slack [get_ports $port]]
+    if {$port_slack >= $margin} {
+      break
+    }
+    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        lappend drivers $cell
+      }
+    }
+    set best {}
+    set best_slack $port_slack
+    foreach cell $drivers {
+      set name [get_full_name $cell]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set siblings {}
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == input"] {
+          if {[get_full_name $load] ne [get_full_name $input]} {
+            dict set siblings [get_full_name $load] [pin_slack $load]
+          }
+        }
+      }
+      foreach candidate [stronger_masters $master] {
+        replace_cell $name $candidate
+        set slack [pin_slack [get_ports $port]]
+        set harmless 1
+        dict for {load before} $siblings {
+          if {[pin_slack [get_pins $load]] < min($before, $margin)} {
+            set harmless 0
+          }
+        }
+        if {$harmless && $slack > $best_slack + 0.3} {
+          set best [list $name $master $candidate]
+          set best_slack $slack
+        }
+        replace_cell $name $master
+      }
+    }
+    if {$best eq {}} {
+      break
+    }
+    lassign $best name master candidate
+    replace_cell $name $candidate
+    incr changes
+    utl::info FLW 984 "ECO: $port [format %.2f $port_slack] to [format %.2f $best_slack] ps, $name $master to $candidate."
+  }
+  return $changes
+}
+
+set short_ports {}
+foreach port [get_ports -filter "direction == output"] {
+  set slack [pin_slack $port]
+  if {$slack < $setup_margin} {
+    lappend short_ports [list [get_full_name $port] $slack]
+  }
+}
+set sized 0
+foreach entry [lsort -real -index 1 $short_ports] {
+  incr sized [size_port_path [lindex $entry 0] $setup_margin]
+}
+utl::info FLW 985 "ECO: [llength $short_ports] outputs under the margin, $sized cells sized up."
+global_route -start_incremental
+set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set hold_options [expr {[env_var_exists_and_non_empty ECO_HOLD_TOOL_ARGS] ? $::env(ECO_HOLD_TOOL_ARGS) : {}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
+repair_design -slew_margin 10 -verbose
+
+# New and resized cells, and the room they need: only the fillers around
+# them go, so that every other cell keeps its place
+set fill_masters [lmap name $::env(FILL_CELLS) {string trim $name}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
+    lappend changed $inst
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+set removed_fill 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $row_height}]
+  set y1 [expr {[$box yMax] + $row_height}]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getName] ni $fill_masters} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+      odb::dbInst_destroy $other
+      incr removed_fill
+    }
+  }
+}
+utl::info FLW 982 "ECO: [llength $changed] new or resized cells, $removed_fill fillers taken out around them."
+
+# Only new and resized cells move: the rest is locked around legalization
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && $inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 2] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved go, and are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 983 "ECO: [dict size $touched] nets to route again."
+
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1
+check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+port_report "After, before extraction"
+set stream [open $report a]
+puts $stream "After, before extraction"
+close $stream
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+
+# Routed database and DEF before any extraction, then the result for the
+# final report of this variant
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+write_def [file join $::env(RESULTS_DIR) 6_eco.def]
