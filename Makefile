@@ -80,7 +80,7 @@ DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config
 .PHONY: power-figures
 power-figures:
 	mkdir -p $(POWER_DIR)
-	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv --macro-mw 1.5 | tee $(POWER_DIR)/groups.txt; \
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv --macro-mw 1.5 --macro-alone-mw 1.5 | tee $(POWER_DIR)/groups.txt; \
 	  exit $${PIPESTATUS[0]}
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv --die $(DIE_SIZE) --bin 1 --scale 2 -o $(POWER_DIR)/ir_vdd.png
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground --die $(DIE_SIZE) --bin 1 --scale 2 -o $(POWER_DIR)/ir_vss.png

@@ -29,6 +29,8 @@ def main():
     parser.add_argument("table", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--macro-mw", type=float, default=0.0,
                         help="power added to each macro beyond its Liberty, as the sign-off's power.macro_mw")
+    parser.add_argument("--macro-alone-mw", type=float, default=None,
+                        help="also give the block with each macro at this power and nothing else")
     args = parser.parse_args()
 
     totals = {group: [0, 0.0, 0.0, 0.0, 0.0] for group in GROUPS}
@@ -77,6 +79,19 @@ def main():
     print(f"{'block':<12}{rows:>10}{'':>13}{'':>14}{'':>12}{block * 1e3:>10.2f}")
     if extra:
         print(f"macros include {totals['macros'][0]} x {args.macro_mw:g} mW = {extra * 1e3:.2f} mW beyond their Liberty")
+
+    # The same run with each macro at a fixed power in place of its Liberty
+    # and the addition. Clock tree, registers and logic do not depend on it.
+    if args.macro_alone_mw is not None:
+        macros = totals["macros"][0] * args.macro_alone_mw * 1e-3
+        alone = block - totals["macros"][4] + macros
+        print()
+        print(f"With each macro at {args.macro_alone_mw:g} mW and nothing else")
+        print(f"{'Group':<12}{'Total mW':>10}{'Share':>8}")
+        for group in GROUPS:
+            total = macros if group == "macros" else totals[group][4]
+            print(f"{group:<12}{total * 1e3:>10.2f}{total / alone:>8.1%}")
+        print(f"{'block':<12}{alone * 1e3:>10.2f}")
     return 0
 
 
