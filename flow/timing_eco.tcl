@@ -55,7 +55,7 @@ report_tns -digits 1 >> $report
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
+    [$inst getPlacementStatus] [$inst getOrient]]
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -100,7 +100,25 @@ proc pin_slack {pin} {
   expr {[string is double -strict $slack] ? $slack : 1e9}
 }
 
-proc size_port_path {port margin} {
+# Width free to the right of a cell's origin in its row, fillers counted free
+proc room_at {block inst fill_masters} {
+  set box [$inst getBBox]
+  set room 1e12
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getName] in $fill_masters} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax] && [$other_box xMin] >= [$box xMin]} {
+      set room [expr {min($room, [$other_box xMin] - [$box xMin])}]
+    }
+  }
+  return $room
+}
+
+# Of the candidates that reach the margin, the smallest that fits where the
+# cell stands, else the smallest; where none reaches it, the best
+proc size_port_path {block port margin fill_masters} {
   set changes 0
   for {set round 0} {$round < 4} {incr round} {
     set port_slack [pin_slack [get_ports $port]]
@@ -119,11 +137,12 @@ proc size_port_path {port margin} {
         lappend drivers $cell
       }
     }
-    set best {}
-    set best_slack $port_slack
+    set options {}
     foreach cell $drivers {
       set name [get_full_name $cell]
       set master [get_name [get_lib_cells -of_objects $cell]]
+      set inst [[ord::get_db_block] findInst $name]
+      set room [room_at $block $inst $fill_masters]
       set siblings {}
       foreach input [get_pins -of_objects $cell -filter "direction == input"] {
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == input"] {
@@ -141,24 +160,34 @@ proc size_port_path {port margin} {
             set harmless 0
           }
         }
-        if {$harmless && $slack > $best_slack + 0.3} {
-          set best [list $name $master $candidate]
-          set best_slack $slack
+        if {$harmless && $slack > $port_slack + 0.3} {
+          set width [[$inst getMaster] getWidth]
+          lappend options [list $name $master $candidate $slack [expr {$slack >= $margin}] \
+            [expr {$width <= $room}] [get_property [lindex [get_lib_cells */$candidate] 0] area]]
         }
         replace_cell $name $master
       }
     }
-    if {$best eq {}} {
+    if {$options eq {}} {
       break
     }
-    lassign $best name master candidate
+    set reaching [lsearch -all -inline -index 4 $options 1]
+    if {$reaching ne {}} {
+      set fitting [lsearch -all -inline -index 5 $reaching 1]
+      set pool [expr {$fitting ne {} ? $fitting : $reaching}]
+      set best [lindex [lsort -real -index 6 [lsort -real -decreasing -index 3 $pool]] 0]
+    } else {
+      set best [lindex [lsort -real -decreasing -index 3 $options] 0]
+    }
+    lassign $best name master candidate slack
     replace_cell $name $candidate
     incr changes
-    utl::info FLW 984 "ECO: $port [format %.2f $port_slack] to [format %.2f $best_slack] ps, $name $master to $candidate."
+    utl::info FLW 984 "ECO: $port [format %.2f $port_slack] to [format %.2f $slack] ps, $name $master to $candidate."
   }
   return $changes
 }
 
+set fill_masters [lmap name $::env(FILL_CELLS) {string trim $name}]
 set short_ports {}
 foreach port [get_ports -filter "direction == output"] {
   set slack [pin_slack $port]
@@ -168,7 +197,7 @@ foreach port [get_ports -filter "direction == output"] {
 }
 set sized 0
 foreach entry [lsort -real -index 1 $short_ports] {
-  incr sized [size_port_path [lindex $entry 0] $setup_margin]
+  incr sized [size_port_path $block [lindex $entry 0] $setup_margin $fill_masters]
 }
 utl::info FLW 985 "ECO: [llength $short_ports] outputs under the margin, $sized cells sized up."
 global_route -start_incremental
@@ -179,7 +208,6 @@ repair_design -slew_margin 10 -verbose
 
 # New and resized cells, and the room they need: only the fillers around
 # them go, so that every other cell keeps its place
-set fill_masters [lmap name $::env(FILL_CELLS) {string trim $name}]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -208,6 +236,37 @@ foreach inst $changed {
   }
 }
 utl::info FLW 982 "ECO: [llength $changed] new or resized cells, $removed_fill fillers taken out around them."
+
+# A resized cell stays where it was if its new width fits there, now that
+# the fillers around it are out; only the others are legalized
+set kept 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  lassign [lindex [dict get $cells_before $name] 1] x y
+  set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+  set y1 [expr {$y + [[$inst getMaster] getHeight]}]
+  set free 1
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getName] in $fill_masters} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    $inst setOrient [lindex [dict get $cells_before $name] 3]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    incr kept
+  }
+}
+utl::info FLW 986 "ECO: $kept resized cells keep their place."
 
 # Only new and resized cells move: the rest is locked around legalization
 foreach inst [$block getInsts] {
