@@ -172,7 +172,9 @@ HANDOFF_RCX_INDEX := 0
 HANDOFF_MODE_SDC_DIR ?= $(ECO_CONSTRAINTS)
 HANDOFF_SDC_HELPER = $(shell sed -n 's/^source //p' $(HANDOFF_MODE_SDC_DIR)/pixel_packer_func.sdc)
 
-# The timing views take the flow's constraints without the input drivers.
+# The timing views take the functional constraints with scan enable free,
+# so that they carry its arcs for the shift mode, and without the input
+# drivers.
 # The router's views are tables over the slew at every pin, the clock pins
 # included, so the top's own drivers set the arcs; written with the drivers,
 # the views of both corners came out the same. Leaving them out keeps a
@@ -190,7 +192,8 @@ handoff-views: eco-constraints
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(FLOW_SIGNED_RESULTS)/6_final.gds $(HANDOFF_DIR)/pixel_packer.gds
-	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc > $(HANDOFF_SDC)
+	grep -v 'set_case_analysis.*scan_en' $(ECO_CONSTRAINTS)/pixel_packer_func.sdc | \
+	  sed '/^[[:space:]]*set_driving_cell/d' > $(HANDOFF_SDC)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) \
@@ -298,7 +301,8 @@ handoff-compare:
 	    | tee $(HANDOFF_COMPARE)/handoff_summary.txt; \
 	  test $$status -eq 0 -a $${PIPESTATUS[0]} -eq 0
 
-# The comparison must refuse a top whose slack at one port moved by 5 ps
+# The comparison must refuse a top whose slack at one port moved by 5 ps,
+# and a port that misses its budget at the top
 HANDOFF_COMPARE_BAD := $(BACKEND_CHECKS)/handoff_compare_bad
 
 handoff-compare-bad:
@@ -309,6 +313,13 @@ handoff-compare-bad:
 	  --listed flow/handoff_listed.txt --dir $(HANDOFF_COMPARE_BAD) --summary $(HANDOFF_COMPARE_BAD)/summary.csv \
 	  > $(HANDOFF_COMPARE_BAD)/compare.log
 	grep '^  unexplained: rd_credit hold' $(HANDOFF_COMPARE_BAD)/compare.log
+	rm -rf $(HANDOFF_COMPARE_BAD)/short
+	$(PYTHON) tests/cases/handoff_port_moved.py $(HANDOFF_COMPARE) $(HANDOFF_COMPARE_BAD)/short --corner slow --mode func \
+	  --port 'tls_rsp_data[185]' --column setup_ps --by-ps -20 --also-flat
+	! $(PYTHON) scripts/handoff_compare.py --corner slow --mode func $(addprefix --bound ,$(HANDOFF_BOUND_PORTS)) \
+	  --listed flow/handoff_listed.txt --dir $(HANDOFF_COMPARE_BAD)/short --summary $(HANDOFF_COMPARE_BAD)/short/summary.csv \
+	  > $(HANDOFF_COMPARE_BAD)/short.log
+	grep -F '  short at the top: tls_rsp_data[185] setup' $(HANDOFF_COMPARE_BAD)/short.log
 
 # The hand-off SDC check must refuse a file that gives one input 5 ps more
 # setup slack than sign-off, and a port table short of a port

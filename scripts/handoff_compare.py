@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--listed", type=Path, help="known differences: CORNER CHECK PORT REASON a line")
     parser.add_argument("--bound", action="append", default=[], help="port under a bound that ignores latency")
     parser.add_argument("--summary", required=True, type=Path)
+    parser.add_argument("--clock", action="append", default=["core_clk", "ring_clk"],
+                        help="clock port, whose slack is not its own")
     args = parser.parse_args()
 
     failed = False
@@ -166,7 +168,15 @@ def main():
                           text(max(credits, default=None)), text(max(residuals, default=None))]
                          + [counts[cause] for cause in CAUSES])
             over = [row for row in rows if row["cause"]]
-            verdict = "FAIL" if counts["unexplained"] or counts["one side"] else "PASS"
+
+            # Every port must meet its budget at the top. A clock port's slack
+            # is that of the worst path it clocks, so clocks are left out.
+            short = sorted((top[port][column], port, check)
+                           for port in top if top[port]["direction"] in ("input", "output")
+                           and port not in args.clock
+                           for check, column in (("setup", "setup_ps"), ("hold", "hold_ps"))
+                           if top[port][column] is not None and top[port][column] < 0.0)
+            verdict = "FAIL" if counts["unexplained"] or counts["one side"] or short else "PASS"
             failed |= verdict == "FAIL"
             lines.append(f"{verdict} {name}: {within} of {len(rows)} checks within {args.tolerance_ps:g} ps; "
                          + ", ".join(f"{counts[cause]} {cause}" for cause in CAUSES if counts[cause]))
@@ -174,6 +184,14 @@ def main():
                                                      -abs(row["difference_ps"] or 0)))[:5]:
                 lines.append(f"  {row['cause']}: {row['port']} {row['check']} flat {text(row['flat_ps'])} "
                              f"top {text(row['top_ps'])} ps")
+            for slack, port, check in short:
+                lines.append(f"  short at the top: {port} {check} {text(slack)} ps")
+            for direction in ("output", "input"):
+                least = sorted((top[port]["setup_ps"], port) for port in top
+                               if top[port]["direction"] == direction and port not in args.clock
+                               and top[port]["setup_ps"] is not None)[:3]
+                lines.append(f"  least {direction} setup at the top: "
+                             + ", ".join(f"{port} {text(slack)}" for slack, port in least))
 
     with args.summary.open("w", newline="") as stream:
         csv.writer(stream).writerows(table)

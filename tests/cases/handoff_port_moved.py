@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies one corner and mode of the port tables with one port's slack moved in the top's."""
+"""Copies one corner and mode of the port tables with one port's slack moved in the top's, or in both."""
 
 import argparse
 import csv
@@ -17,21 +17,30 @@ def main():
     parser.add_argument("--port", required=True)
     parser.add_argument("--column", default="hold_ps")
     parser.add_argument("--by-ps", type=float, default=5.0)
+    parser.add_argument("--also-flat", action="store_true", help="move the flat block's slack by as much")
     args = parser.parse_args()
 
     args.target.mkdir(parents=True, exist_ok=True)
     stem = f"{args.corner}_{args.mode}.csv"
     shutil.copy(args.source / f"flat_{stem}", args.target / f"flat_{stem}")
-    with (args.source / f"top_{stem}").open() as stream:
+    for kind in ("top", "flat") if args.also_flat else ("top",):
+        if move(args.source / f"{kind}_{stem}", args.target / f"{kind}_{stem}", args) != 0:
+            return 1
+    return 0
+
+
+def move(source, target, args):
+    stem = source.name
+    with source.open() as stream:
         reader = csv.DictReader(stream)
         rows = list(reader)
         columns = reader.fieldnames
     moved = [row for row in rows if row["port"] == args.port and row[args.column]]
     if len(moved) != 1:
-        print(f"no {args.column} of {args.port} in top_{stem}", file=sys.stderr)
+        print(f"no {args.column} of {args.port} in {stem}", file=sys.stderr)
         return 1
     moved[0][args.column] = f"{float(moved[0][args.column]) + args.by_ps:.2f}"
-    with (args.target / f"top_{stem}").open("w", newline="") as stream:
+    with target.open("w", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=columns)
         writer.writeheader()
         writer.writerows(rows)

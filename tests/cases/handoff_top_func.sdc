@@ -78,8 +78,5 @@ port_budget out ring_clk [expr {0.4 * $ring_period}] [get_ports {scan_out[32]}]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 500
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Register ring handshake, unrelated clocks
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The register ring handshake crosses between the clocks inside the block
+# only, so no path at the top crosses between them.

@@ -8,9 +8,6 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 
-# Scan shift on
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [get_ports *]
@@ -41,7 +38,8 @@ proc port_budget {kind clock max ports} {
 }
 set outside [expr {0.4 * $shift_period}]
 
-# Ports on core_clk, scan chains 0 to 31 included
+# Ports on core_clk, scan chains 0 to 31 included. Scan enable is timed
+# from its port, as in the block's shift mode.
 set core_scan_in [list scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 32} {incr chain} {
@@ -62,9 +60,5 @@ port_budget out ring_clk $outside [get_ports {ring_out_valid ring_out_data[*] sc
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 500
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Register ring handshake, unrelated clocks in shift too, with the functional
-# bound of one core cycle
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 769
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 769
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The register ring handshake crosses between the clocks inside the block
+# only, so no path at the top crosses between them.
