@@ -426,6 +426,21 @@ apart because the two clocks are asynchronous. In the ``shift`` mode both
 clocks run at 100 MHz. The scan ports are declared in the RTL with their
 outputs tied low until the chains are stitched.
 
+The ``shift`` mode stands for the tester's scan protocol. The tester drives
+``core_clk`` and ``ring_clk`` from one 100 MHz clock with the same waveform. It
+changes ``scan_in`` and ``scan_en`` no earlier than the rising edge and no
+later than 4 ns (40% of the period) after it, and samples ``scan_out`` likewise.
+``scan_en`` is 1 at every shift edge. After the last shift edge of a load the
+tester lowers ``scan_en`` inside that 4 ns window, and the next rising edge,
+one full period later, is the capture edge, at which every flop takes its
+functional input. ``scan_en`` rises again inside the window after the capture
+edge, before the first shift edge of the unload. Capture is therefore at the
+shift period, not at speed, and ``scan_en`` has one period from its port to
+every scan enable and clock-gate test enable. The shift mode times exactly
+that: ``scan_en`` with the port's budget against both clocks' edges, setup
+and hold at every corner, and the capture paths at 10 ns. The functional mode
+holds ``scan_en`` at 0, because the chip ties it low outside test.
+
 The frozen netlist has 19,014 flops. The stitching orders the ``core_clk``
 flops into the 32 core chains by location and the ``ring_clk`` flops into the
 33rd, and the longest chain has 590 flops against the limit of 650 (the
