@@ -186,55 +186,68 @@ SRAM power assumption
 
 The register files have no power model, so the specification counts each at
 1.5 mW. The sign-off command adds that figure to the power that the register
-file's Liberty gives, which is the internal energy of its two clock pins at
-every core clock edge, 7.1 mW a macro at 1.3 GHz whatever the traffic. A macro
-then draws 8.6 mW, 277 mW for the 32. Both figures are estimates. In the IR
-analysis that power is drawn at the macro's own supply pins, the M4 rails
-that the macro grids join to M5 over each macro, and the grid is fed from the
-seven M9 straps across the die. Power and drop are computed at the typical
-corner (TT), in the ``func`` mode, with the activity of the testbench's
-workload run (``test=workload``, a fully covered tile four layers deep).
-Until a model exists, chip power and IR analysis should assume the same 8.6
-mW a macro, spread over the macro's area.
+file's Liberty view gives. That view has no power of reading or writing. Its
+only large term is the internal energy of the two clock pins, ``rclk`` and
+``wclk``, 1.345 pJ at each rising and each falling edge, whatever the enables
+do. At 1.3 GHz that is 4 x 1.345 pJ x 1.3 GHz = 7.0 mW a macro, and with the
+view's leakage (0.13 mW) and the switching of its input pins (0.03 mW) the
+view gives 7.15 mW. A macro then draws 8.65 mW in the sign-off, 276.8 mW for
+the 32. The view's figure is not a model of this register file: the kit
+gives every register file the same clock pin energy, and it does not change
+with the traffic.
+
+Power and drop are computed at the typical corner (TT), in the ``func`` mode,
+with the activity of the testbench's workload run (``test=workload``, a fully
+covered tile four layers deep). In the IR analysis a macro's power is drawn
+at its own supply pins, the M4 rails that the macro grids join to M5 over
+each macro, and the grid is fed from the seven M9 straps across the die.
 
 Block power
 ~~~~~~~~~~~
 
-The sign-off command's power check of the release layout gives 328.3 mW (the
-``--only`` run with ``--record`` and the release run of commit 921637a agree).
-By group, from its table of instance power (``make power-figures``, ``scripts/power_groups.py``):
+The sign-off command's power check of the release 1.1 layout gives 328.25 mW,
+as the release layout of 1.0 did, since the timing ECO changed six cells. The
+table gives it by group from the command's table of instance power, and beside
+it the same run with each register file at the specification's 1.5 mW and
+nothing else (``make power-figures``, ``scripts/power_groups.py``). The clock
+tree, the registers and the logic do not depend on the register files' figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Instances
-     - Power
-     - Share
+     - Sign-off (Liberty and 1.5 mW a register file)
+     - Register files at 1.5 mW alone
    * - Clock tree (clock buffers, trunk, macro clock buffers, clock gates)
      - 2,303
-     - 11.0 mW
-     - 3.4%
+     - 11.0 mW (3.4%)
+     - 11.0 mW (11.1%)
    * - Registers (scan flops)
      - 19,014
-     - 17.4 mW
-     - 5.3%
-   * - Register files (Liberty and 1.5 mW each, estimate)
+     - 17.4 mW (5.3%)
+     - 17.4 mW (17.5%)
+   * - Register files
      - 32
-     - 276.8 mW
-     - 84.3%
+     - 276.8 mW (84.3%)
+     - 48.0 mW (48.3%)
    * - Logic, buffers and hold buffers
-     - 267,280
-     - 23.0 mW
-     - 7.0%
+     - 267,279
+     - 23.0 mW (7.0%)
+     - 23.0 mW (23.1%)
    * - Block
-     - 288,629 with fill and taps
+     - 288,628 with fill and taps
      - 328.3 mW
-     -
+     - 99.4 mW
 
-The block's total and the register files' share rest on the typical-only
-register file model, so they are estimates. Glitch power is left out, since
-the activity comes from a run without cell delays.
+Both totals are estimates, since the register files have no power model.
+Glitch power is left out, because the activity comes from a run without cell
+delays. Until a model exists, chip power planning should use the sign-off
+figure, 328.3 mW, with 8.65 mW a register file spread over the macro's area.
+It is the larger of the two, and it is the power at which the block's grid
+and static IR drop below were signed off. The specification's figure, 99.4
+mW, is the block's power if a register file draws no more than 1.5 mW, and it
+can replace the other once a model confirms that.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -253,7 +266,8 @@ to red at the 21 mV limit, with the shelves' register files as grey columns
 .. image:: ../runs/images/ir_vss.png
    :width: 30%
 
-Both drops are estimates, since they rest on the register files' power.
+Both drops rest on the sign-off's power, with 8.65 mW a register file, not on
+the specification's 1.5 mW, and are estimates for that reason.
 
 Resets
 ------
