@@ -2,7 +2,11 @@
 # the locked file; paths and lists here follow the implementation.
 include = "signoff/pixel_packer.limits.toml"
 design = "design.json"
-patience = 3
+# The audits at SS are the longest tool runs, up to about two hours and ten
+# minutes here beside the other checks, and the functional one ran out of 180
+# minutes on a machine 1.7 times slower. Five times the base time-out gives
+# them 300 minutes, room for a machine twice as slow.
+patience = 5
 
 [files]
 synth = "build/synth/pixel_packer.v"
