@@ -330,6 +330,46 @@ task automatic test_close();
     credit_hold = 1'b0;
     wait_drain(600);
   end
+
+  // A full window released at once, with the wave's state in the first group
+  // of eight and in a younger group, the fourth in the first eight rounds and
+  // the third in the last eight, and another state in the groups between. The
+  // first group lies in bank 0 and the younger one in banks 1 to 7, so each
+  // beat takes one quad of the first group and up to three of the younger.
+  // Each quad of the younger group has an older quad of the other state
+  // waiting in a bank that its rank must not count, at a slot that moves by
+  // one each round, so every quad of the younger group meets every quad of
+  // the groups between. Counting it would leave a slot empty or cut a quad.
+  for (int round = 0; round < 16; round++) begin
+    int young;
+    young = (round < 8) ? 3 : 2;
+    spend_credits(5'd31, 20, 1300 + 40 * round);
+    for (int group = 0; group < 4; group++)
+      for (int index = 0; index < 8; index++) begin
+        int primitive_id;
+        int bank;
+        int partner;
+        primitive_id = 2000 + 32 * round + 8 * group + index;
+        // Between the groups, the bank after that of the younger quad at slot
+        // index - round, which neither it nor an older quad of its beat uses
+        partner = (index - round + 16) % 8;
+        if (group == 0)
+          bank = 0;
+        else if (group == young)
+          bank = 1 + index % 7;
+        else
+          bank = 1 + (1 + partner % 7) % 7;
+        offer_q.push_back(make_desc(position_in_bank(bank, 8 * group + index), 4'hf,
+                                    (group == 0 || group == young) ? 10'd21 : 10'd22,
+                                    24'(primitive_id)));
+      end
+    quad_mode = 1;
+    wait_cycles(12);
+    if (offer_q.size() != 0)
+      fail("full window not taken in while the credits were held");
+    credit_hold = 1'b0;
+    wait_drain(600);
+  end
   check_counters("after the closing tests");
 endtask
 
