@@ -331,6 +331,11 @@ task automatic test_close();
     wait_drain(600);
   end
 
+  // Credit stalls counted as the credits come back one by one can fall on
+  // either side of a credit's edge, and the rounds below add many of them,
+  // so the counters are checked here as well.
+  check_counters("after the full windows of two states");
+
   // A full window released at once, with the wave's state in the first group
   // of eight and in a younger group, the fourth in the first eight rounds and
   // the third in the last eight, and another state in the groups between. The
