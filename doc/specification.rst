@@ -758,9 +758,13 @@ budgets, so its enable is due about 105 ps earlier than a register's data.
 ``quad_valid`` has the least slack of every path in the block in sign-off.
 Every one of these paths meets setup, so no RTL change is needed for them,
 but none of the neighbours may take more than its outside share there.
-``scan_en`` reaches the scan enables of the flops and the test enables of the
-605 clock gates through buffers; it is constant in the functional mode, and
-the shift mode times it at 10 ns.
+``scan_en`` reaches the scan enables of the 19,014 flops and the test enables
+of the 605 clock gates through 1,061 buffers and inverters; it is constant in
+the functional mode, and the shift mode times it with the scan budget. At SS
+it arrives 508 to 6,482 ps after the clock edge (the 4 ns input delay
+included), with 3,722 ps of setup slack and 124 ps of hold slack at worst, and
+52.7 ps of hold slack at FF (``make scan-enable-report`` on the release 1.1
+layout).
 
 The design is flat, with no child blocks, so the sign-off's check of flat
 timing across a hierarchy does not apply to it.
