@@ -50,6 +50,15 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each taken through a two-stage synchronizer in every domain that uses it"
 
+# In the shift mode scan enable is timed, not held at 1, so the reset ports'
+# paths into their synchronizers are live there too. The resets act through
+# the flops' data inputs, with no bypass, so the same scheme holds.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset ports, each taken through a two-stage synchronizer in every domain that uses it, in the shift mode too"
+
 # Register ring handshake
 [[crossing]]
 scheme = "synchroniser"
