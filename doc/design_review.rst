@@ -218,7 +218,10 @@ Findings after sign-off
 
 The signed-off layout was then examined for what its sign-off did not show.
 These findings come from that work, not from a review of the plan, and each
-has its test or run like the rows above.
+has its test or run like the rows above. Rows C-10 to C-16 are faults of
+release 1.0's hand-off and release run, read as an integrator would read
+them, which release 1.1 repairs by a timing ECO (run record *Release 1.1: a
+timing ECO on the release layout*).
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +305,90 @@ has its test or run like the rows above.
        comparison of each port with the flat block.
      - ``make check-handoff``, ``make handoff-compare``
      - run; every port within 2 ps or with a named cause; two
-       ``tls_rsp_data`` bits miss setup by 3.72 and 0.47 ps at a top
-       (release layout)
+       ``tls_rsp_data`` bits missed setup by 3.72 and 0.47 ps at a top on
+       the release 1.0 layout, and meet it after the timing ECO (C-12)
    * - C-9
      - Random runs rarely hold same-position quads of different states
      - A third mutant draw (``--seed 3``) at the release commit left three
        mutants of the window's pair bits and the packer's rank alive
        (16, 17, 102), none equivalent.
      - minor
-     - Six crowded phases added to the random runs after their first eight.
-       Mutant 17 still survives.
+     - Six crowded phases added to the random runs after their first eight,
+       which catch 16 and 102.
      - ``test=random`` (seeds 1 and 2), mutants ``--seed 3``
-     - run; 29 of 30 and 20 of 20 at d30edb7, mutant 17 listed in
-       ``signoff/pending``
+     - run; 29 of 30 and 20 of 20 at d30edb7; mutant 17 caught since
+       3488773 (C-15)
+   * - C-10
+     - Release run longer than its time-outs
+     - On a machine 1.7 times slower the functional mode's audit at SS did
+       not finish in 180 minutes (``patience = 3``), so four timing checks
+       ended in error and the run failed.
+     - serious
+     - The ring handshake's bounds start at the crossing registers, not at a
+       whole clock (a port's path search about a sixth shorter), and
+       ``patience = 5`` gives each audit 300 minutes.
+     - release run of 1.1, audit times
+     - run; release 1.1's release run (a2f13e6) passed with the audits at
+       178 and 186 minutes beside CI, 1.6 times under their time-out, not
+       twice; ``patience = 7`` after the release, not yet run (open)
+   * - C-11
+     - No ECO stage with a frozen start
+     - A fix to the signed-off layout had no stage of its own, and the
+       ``frozen`` check was not applicable.
+     - minor
+     - ``make timing-eco`` starts from the release layout, and ``[frozen]``
+       keeps ports, clock tree, pins, pin order, outline, logic and
+       placement.
+     - ``frozen`` check
+     - run; passed, six cells resized in place, none moved
+   * - C-12
+     - Outputs short of their budget at a top
+     - ``tls_rsp_data[227]`` and ``[185]`` missed setup by 3.72 and 0.47 ps
+       at a top timed from the slow view: launch registers 240 um from their
+       pins, and the flat block captured at the reference register's late
+       clock arrival.
+     - serious
+     - The ECO sizes the drivers on every output path under 8 ps against the
+       hand-off budgets (six cells).
+     - ``make handoff-compare``, which now fails on a port short at the top
+     - run; least output setup at the top 6.95 ps at SS
+   * - C-13
+     - Hand-off SDC kinder than the sign-off
+     - Counted from the mean arrival, the hand-off SDC read up to 23.2 ps
+       more input slack at the block than the sign-off at SS.
+     - serious
+     - Late reference arrival in maximum input and minimum output delays,
+       early in the others.
+     - ``make handoff-compare`` (hand-off SDC against the mode's own),
+       ``make handoff-sdc-kinder-bad``
+     - run; no check more than 0.01 ps kinder
+   * - C-14
+     - ``scan_en`` timed nowhere
+     - The shift mode held ``scan_en`` at 1, so its path to 19,619 scan and
+       test enables and the shift-to-capture change were untimed.
+     - serious
+     - The shift mode times ``scan_en`` with its budget; the specification
+       states the scan protocol; the crossing bounds no longer catch its
+       paths into the ring stop.
+     - ``slack`` in the shift mode, ``make scan-enable-report``
+     - run; setup 3.72 ns and hold 52.5 ps least
+   * - C-15
+     - Mutant 17 of the third draw survived
+     - Entry 3 of column 0 filled while entry 5 waits in another bank with
+       the same state was never run.
+     - minor
+     - Sixteen full-window rounds in ``test=close``, in which every younger
+       quad of the wave's state has an older quad of another state waiting
+       in a bank its rank must not count.
+     - mutants, all three draws; ``test=close``
+     - run; 30 of 30 and 20 of 20 in the default and third draws, 30 of 30
+       and 19 of 20 in the second (105, equivalent), at 3488773 and 35dbaad
+   * - C-16
+     - Power not in the specification's terms
+     - The power for chip planning included 7.15 mW a register file from
+       its timing view's clock pins beside the specification's 1.5 mW,
+       without saying so.
+     - minor
+     - Block power both ways from one run, and which figure to plan with.
+     - ``power``, ``make power-figures``
+     - run; 328.25 mW and 99.45 mW

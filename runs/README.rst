@@ -240,10 +240,31 @@ that decided something is named in the last column.
      - 0
      - 18,685 (sign-off)
      - *Release bars*
+   * - Timing ECO of release 1.1 on the release layout
+     - f4d9ab5 (flow 3e4ecd3)
+     - timing ECO, GDS; sign-off frozen, placement, routing, power, timing with ``--record``: 12 passed
+     - +3.5 (flow); sign-off +16.1; least output at a top +6.95
+     - 0 (flow)
+     - +12.6 SS, +9.4 FF (flow); sign-off +8.42
+     - n/a (12 nets torn up, 48 rerouted)
+     - 0
+     - 18,685 (sign-off); 6 cells resized, none moved
+     - *Release 1.1*
+   * - Release 1.1, clean checkout
+     - f4d9ab5 (flow a2f13e6)
+     - ECO, timing ECO, GDS, whole sign-off with ``--release``: SIGNOFF PASS, 30 passed, ``frozen`` 7 of 7; own checks pass; 4 h 33 min
+     - +3.5 (flow); sign-off +16.1
+     - 0 (flow)
+     - +12.6 SS, +9.4 FF (flow); sign-off +8.42
+     - release 1.0's global route, rebuilt; the timing ECO reroutes 48 nets
+     - 0
+     - 18,685 (sign-off); 6 cells resized, none added, removed or moved, 48 nets rerouted
+     - *Release 1.1*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a plain
 whole run ends, or for some checks by ``signoff run --only ... --record``. The
 file in this folder comes from ``signoff run --only
-placement,routing,power,slack --record`` on the release layout (a clean
-checkout of commit 0ef6bea), which renewed the area, wire length, power and
-slack figures, and from the whole run of commit 034a65d for the rest.
+frozen,placement,routing,power,timing --record`` on the release 1.1 layout
+(commit 5910c40's timing ECO, the layout of release 1.1), which renewed the
+area, wire length, power, slack and constraint figures, and from earlier
+whole runs for the bench and synthesis figures.
