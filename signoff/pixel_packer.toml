@@ -2,11 +2,12 @@
 # the locked file; paths and lists here follow the implementation.
 include = "signoff/pixel_packer.limits.toml"
 design = "design.json"
-# The audits at SS are the longest tool runs, up to about two hours and ten
-# minutes here beside the other checks, and the functional one ran out of 180
-# minutes on a machine 1.7 times slower. Five times the base time-out gives
-# them 300 minutes, room for a machine twice as slow.
-patience = 5
+# The audits at SS are the longest tool runs. The functional one ran out of
+# 180 minutes on a machine 1.7 times slower than the one of release 1.0's
+# run, and in release 1.1's release run, with CI beside it for an hour, the
+# shift mode's took 186 minutes. Seven times the base time-out gives them 420
+# minutes, 2.26 times that, room for a machine twice as slow.
+patience = 7
 
 [files]
 synth = "build/synth/pixel_packer.v"

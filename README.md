@@ -165,7 +165,7 @@ order, outline, logic and placement. The changes against 1.0:
   early arrival, and reads no port more slack than the mode's own
   constraints; `make handoff-compare` checks that, and that every port meets
   its budget at the top.
-- `patience = 5` in the sign-off configuration, for the audits at SS.
+- `patience = 5` in the sign-off configuration, for the audits at SS (7 after the release, below).
 - *Integration notes* give the block's power both ways, with the register
   files as the sign-off counts them (328.3 mW) and at the specification's
   1.5 mW alone (99.4 mW).
