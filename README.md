@@ -149,7 +149,7 @@ apply.
 Release 1.1 is commit a2f13e6. It is release 1.0's layout with a timing ECO,
 and nothing before the ECO changed: no new synthesis, floorplan or clock
 tree, and the RTL is the frozen one. `make timing-eco` rebuilds release 1.0's
-layout from the same files and then sizes six cells on four output paths of
+layout from the same files and then sizes six cells on six output paths of
 `tls_rsp_data`, in place. The sign-off command's `frozen` check, with
 release 1.0's routed DEF as its start, holds ports, clock tree, pins, pin
 order, outline, logic and placement. The changes against 1.0:
@@ -191,7 +191,8 @@ synthesis, layout and the timing ECO, 4 h 9 min for the sign-off command and
 minutes. Its longest checks are the two audits at SS, one OpenROAD thread
 each, on which `sdc`, `exceptions`, `clocks` and `constrained` wait: 178
 minutes for the functional mode and 186 for the shift mode (103 and 105
-minutes in the record run, with only the timing checks beside them).
+minutes in the record run, on the machine before this one, with only the
+timing checks beside them).
 Release 1.1 has `patience = 5`, which gives each audit 300 minutes, 1.6
 times the longer one of its release run, so it leaves less room than a
 machine twice as slow needs. The commit after it sets `patience = 7` (420
