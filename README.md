@@ -183,6 +183,7 @@ record and hand-off runs before it in a working checkout at the commit named:
 | `make signoff SIGNOFF_BARS=--release` | a2f13e6 | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults; `frozen` 7 of 7 (6 cells resized, none added, removed or moved, 48 nets rerouted); `record` 18 of 18, every figure equal to `runs/signoff.csv` (setup +16.119 ps, hold +8.415 ps, 328.25 mW); own checks pass; 4 h 33 min |
 | `.ci/run` with an empty HOME, beside that run | a2f13e6 | 22 passed, 0 failed, 65 min; among them `make handoff-views check-handoff check-handoff-bad handoff-compare handoff-compare-bad handoff-sdc-kinder-bad`, with every port meeting its budget at the top (least 6.95 ps) and none more than 0.01 ps kinder |
 | `make handoff`, then `make check-handoff-bad handoff-compare handoff-compare-bad handoff-sdc-kinder-bad` (the release run's checkout, after it) | a2f13e6 | all pass, 14 min; at the top every port meets its budget at both corners in both modes (least 6.95 ps, `tls_rsp_data[185]`, SS); no check of the hand-off SDC more than 0.01 ps kinder than the mode's own constraints; every bad input fails its check |
+| `.ci/run` with an empty HOME, nothing else running | 469d827 (a2f13e6 with its records and `patience = 7`) | 22 passed, 0 failed, 65 min |
 
 The whole release run took 4 h 33 min on a machine of 15 cores and 48 GB (a
 Xeon at 2.0 GHz), with the sign-off command at `-j 4`: 19 minutes to rebuild
