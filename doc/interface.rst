@@ -39,7 +39,11 @@ Each reset passes a two-stage synchronizer in its own clock domain and then acts
 synchronously. The logic behind a reset is "in reset" from the second rising
 edge of its clock after the port falls until the second rising edge after the
 port rises. A third synchronizer carries ``core_rst_n`` into the ``ring_clk``
-domain, so that the ring stop knows when the core is in reset.
+domain, so that the ring stop knows when the core is in reset. It has two
+stages too, so requests that enter the stop from the second ``ring_clk`` edge
+after ``core_rst_n`` falls until the second after it rises are answered
+``IN_RESET``. A request taken after that is applied, because the core leaves
+reset first.
 
 Minimum reset lengths:
 
@@ -64,20 +68,22 @@ Core reset alone (``core_rst_n``):
 * Every quad, wave, credit, wave ID, in-flight position, pending write-back and
   tile request is dropped. The configuration registers return to their reset
   values and the counters to zero. Tile buffer contents are not cleared.
-* While the core is in reset, ``quad_ready``, ``wb_ready`` and ``tls_req_ready``
-  are low, ``rd_valid`` and ``tls_rsp_valid`` are low, and ``tls_idle`` is low.
-  No port accepts a transfer.
+* The outputs show the reset from the third rising edge after ``core_rst_n``
+  falls, one edge after the logic enters reset. From that edge ``quad_ready``,
+  ``wb_ready`` and ``tls_req_ready`` are low, ``rd_valid`` and
+  ``tls_rsp_valid`` are low, and ``tls_idle`` is low, so no port accepts a
+  transfer. A transfer at that edge is dropped with everything else.
 * The shader's side of the read and write-back ports and the tile load/store
   engine's side of the north port are reset by the same ``core_rst_n``. The
   shader must drop its beats, credits and wave IDs.
-* The credit count is zero after reset. ``wb_ready`` rises at the first edge
-  after the core leaves reset, and from then on ``rd_credit`` is counted. The
+* The credit count is zero after reset. ``wb_ready`` rises at the third edge
+  after ``core_rst_n`` rises, and from then on ``rd_credit`` is counted. The
   shader returns its initial credits only after it has seen ``wb_ready`` high,
   so that no credit pulse is lost while the packer is still in reset.
 * The ring stop answers every request addressed to it with ``IN_RESET`` while
   its synchronized copy of the core reset is set. A register write that was
   taken but had not reached the core when the core reset came is lost, never
-  applied after the reset.
+  applied after the reset. The ring stop drops a read value that it holds.
 
 Ring reset alone (``ring_rst_n``):
 
@@ -209,25 +215,30 @@ the first cycle with a credit in which one of these holds:
 
 * the oldest eligible entry has another state;
 * the window holds at least one quad and none is eligible;
-* the wave has gone ``TIMEOUT`` consecutive cycles without taking a quad. The
-  count starts in the cycle after the wave's last beat with quads and counts
-  every cycle, with or without a credit. ``TIMEOUT`` is the register of that
-  name; a value of 0 acts as 1.
+* the wave has gone ``TIMEOUT`` consecutive cycles without taking a quad
+  (``TIMEOUT`` is the register of that name). The count starts in the cycle
+  after the wave's last beat with quads and counts every cycle, with or
+  without a credit. The closing beat is due in counted cycle ``TIMEOUT`` + 1
+  (2 for a ``TIMEOUT`` of 0 or 1), even if a quad of the wave's state is
+  eligible then.
 
 No quads are picked in a cycle in which a closing beat is sent. A wave that is
 closed by a beat with quads (16 lanes) sends no empty beat.
 
 Every beat, empty or not, uses one credit. The credit count is 8 bits, starts at
 zero after reset, goes up by one for each cycle in which ``rd_credit`` is high
-and down by one for each beat sent. The shader must never hold more than 255
-credits outstanding. A beat is sent only if the count is not zero. The shader
-must return the credit of a beat without waiting for later beats of the same
-wave. A wave can take 16 beats, so a shader that waits for whole waves would
+and down by one for each beat sent. A credit sampled at an edge is counted at
+the next edge, and the pick of the cycle after that can use it. The shader must
+never hold more than 255 credits outstanding. A beat is sent only if the count
+is not zero. The shader must return the credit of a beat without waiting for
+later beats of the same wave. A wave can take 16 beats, so a shader that waits for whole waves would
 deadlock the packer with the closing beat still owed.
 
 Wave IDs. There are 32. A wave's ID is freed when the wave has closed and every
-one of its lanes has been written back. A write-back for a wave ID that is not
-allocated is dropped.
+one of its lanes has been written back. An ID can be taken by a pick in the
+cycle after edge W+3, where W is the edge that accepted its last write-back,
+and no earlier than the cycle after the third edge after its closing beat's
+pick cycle. A write-back for a wave ID that is not allocated is dropped.
 
 Read port (east)
 ----------------
@@ -420,11 +431,11 @@ A request is accepted at an edge at which ``tls_req_valid`` and
 ``tls_req_ready`` are high. A load writes the whole row, with no mask. A store
 reads the row and returns it as a response. Loads have no response. Store
 responses come in request order. A response is on the port from the third edge
-after the store's SRAM read, unless an earlier response is still waiting, and
-it is held, with its index and
-data stable, until an edge at which ``tls_rsp_ready`` is high. ``tls_rsp_index``
-and ``tls_rsp_data`` hold their values while ``tls_rsp_valid`` is low, once a
-response has been sent.
+after the store's SRAM read, unless an earlier response is still waiting. A
+response that waited is on the port from the edge that takes the one before
+it. A response is held, with its index and data stable, until an edge at which
+``tls_rsp_ready`` is high. ``tls_rsp_index`` and ``tls_rsp_data`` hold their
+values while ``tls_rsp_valid`` is low, once a response has been sent.
 
 A request starts only in a cycle in which its position is not in flight, and
 takes the position for itself until its access is done. A load gives the
@@ -514,11 +525,15 @@ A+3:
        loaded row on the port at A+8. A quad waiting at the position is then
        picked at the earliest in the cycle after A+5.
 
-``tls_idle`` is high in a cycle only if, at the edge that began it, nothing was
-held in the west input register, the window, the in-flight positions (quads
-between pick and SRAM write), or the tile request stages, and no quad and no
-tile request was accepted at that edge. The engine stores a tile only after its
-last quad has been accepted and it has then seen ``tls_idle`` high.
+``tls_idle`` is loaded at each edge from the state before it. It is high if
+nothing was held in the west input register, the window, the in-flight
+positions (quads between pick and SRAM write) or the tile request stages, and
+no quad and no tile request was accepted at that edge. It is therefore high
+from the edge after the one at which the last quad or request leaves (a quad
+at its write-back's SRAM write, a request at its SRAM access). Store responses
+do not count, whether on their way to the port or waiting there. The engine
+stores a tile only after its last quad has been accepted and it has then seen
+``tls_idle`` high.
 
 Ordering
 --------
@@ -643,7 +658,7 @@ A request flit with hops equal to 0 is for this stop. A request with other hops
 is forwarded with hops less one. Every other flit is forwarded unchanged. A flit
 that enters at ``ring_in`` at edge k leaves at ``ring_out`` from edge k+2, as
 does the response to a request for this stop, which keeps the address and has
-hops 0.
+hops 0. The data field is zero in ``DONE``, ``BUSY`` and ``IN_RESET`` answers.
 
 A request for this stop is answered as follows:
 
@@ -657,15 +672,18 @@ A request for this stop is answered as follows:
    completes, the stop holds the value for the next ``READ`` of that address.
 
 The ring master keeps one request outstanding for each stop and sends it again
-after ``BUSY``. An access takes about 8 ``ring_clk`` cycles to cross to the core
-and back. Address and data are held stable while it is pending.
+after ``BUSY``. With both clocks at their rated frequencies, an access keeps
+the stop answering ``BUSY`` for at most 6 ``ring_clk`` cycles after the edge
+that takes it. Address and data are held stable while it is pending.
 
 Registers
 ---------
 
-Registers are 16 bits. An address that is not listed reads 0 and ignores writes.
-A write to a read-only register is ignored (the answer is still ``DONE``).
-Counters are 16 bits, wrap, and are cleared by any write.
+Registers are 16 bits. An address that is not listed reads 0 and ignores writes,
+and bits that a register does not define read 0. A write to a read-only
+register is ignored (the answer is still ``DONE``). Counters are 16 bits and
+wrap. A write of any value to a counter clears that counter alone, and events
+of the cycle in which it is applied are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -729,12 +747,14 @@ Counters are 16 bits, wrap, and are cleared by any write.
      - ``TILE_STORES``
      - counter
      - 0
-     - Tile stores done
+     - Tile stores, each counted at its SRAM read
    * - 0x16
      - ``CREDIT_STALLS``
      - counter
      - 0
-     - Cycles in which a beat or closing beat was due but no credit was left
+     - Cycles in which a beat or closing beat was due but no credit was left.
+       A cycle in which no wave is open and no wave ID is free is not a
+       credit stall.
 
 Scan
 ----
