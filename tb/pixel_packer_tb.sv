@@ -1,12 +1,13 @@
 // Self-checking testbench of the pixel packer
 
-module pixel_packer_tb;
+module pixel_packer_tb #(
+  parameter int L = 4
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   import pixel_packer_tb_pkg::*;
 
-  localparam int L = 4;
   localparam int NEVER = -1000000;
   localparam int FOREVER = 32'h3fff_ffff;
 
@@ -54,7 +55,9 @@ module pixel_packer_tb;
   logic [32:0] scan_in = '0;
   logic [32:0] scan_out;
 
-  pixel_packer dut (
+  pixel_packer #(
+    .BEAT_QUADS(L)
+  ) dut (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_rst_n(core_rst_n),

@@ -4,9 +4,15 @@ set -u
 cd "$(dirname "$0")/.."
 
 # BENCH_BUILD, BENCH_FILES and BENCH_RTL move the build, the file list and
-# the RTL elsewhere, BENCH_JOBS sets the build threads, and arguments
-# replace the list of runs.
-build=${BENCH_BUILD:-build/bench}
+# the RTL elsewhere, BENCH_JOBS sets the build threads, BENCH_L sets the beat
+# size (BEAT_QUADS, 4 or 8), and arguments replace the list of runs. A beat
+# size other than 4 builds in its own folder unless BENCH_BUILD is given.
+beat_quads=${BENCH_L:-4}
+if [ "$beat_quads" = 4 ]; then
+  build=${BENCH_BUILD:-build/bench}
+else
+  build=${BENCH_BUILD:-build/bench_l$beat_quads}
+fi
 files=${BENCH_FILES:-tb/pixel_packer_tb.f}
 rtl=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
@@ -32,7 +38,7 @@ fi
 mkdir -p "$build"
 sed "s#^rtl/#$rtl/#" "$files" > "$build/files.f"
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module pixel_packer_tb -f "$build/files.f" \
+    --top-module pixel_packer_tb -GL="$beat_quads" -f "$build/files.f" \
     --Mdir "$build/obj" -o pixel_packer_tb > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "build failed"
