@@ -151,6 +151,8 @@ module pixel_packer_tb #(
              cycle, total_quads, total_beats, total_closing, total_dropped, exact_steps);
     $display("tile requests: %0d accepted, %0d waited for an in-flight quad, %0d found the bank port taken, %0d quads picked at the release edge of a load",
              total_tile, total_tile_waited, total_tile_delayed, total_loads_read);
+    $display("quad_ready checked against the quads held in %0d cycles, wrong in %0d",
+             window_ready_checked, window_ready_misses);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -320,6 +322,16 @@ module pixel_packer_tb #(
   int credit_cum[$];
   bit model_on = 1'b0;
   int model_start = FOREVER;
+
+  // Quads held at each edge, against quad_ready
+  int accepts_at[int];
+  int picks_at[int];
+  logic quad_ready_at[int];
+  int window_held = 0;
+  int window_checked_to = NEVER;
+  bit window_ready_wrong = 1'b0;
+  int window_ready_checked = 0;
+  int window_ready_misses = 0;
 
   // Expected counters
   int exp_quads_in = 0;
@@ -508,6 +520,12 @@ module pixel_packer_tb #(
     stall_min = 0;
     stall_max = 0;
     credits_total = 0;
+    accepts_at.delete();
+    picks_at.delete();
+    quad_ready_at.delete();
+    window_held = 0;
+    window_checked_to = NEVER;
+    window_ready_wrong = 1'b0;
     exp_quads_in = 0;
     exp_beats = 0;
     exp_waves = 0;
@@ -565,6 +583,7 @@ module pixel_packer_tb #(
             q.push_back(entry);
             pending_at[entry.desc[9:0]]++;
             accepted_count++;
+            accepts_at[c] = (accepts_at.exists(c) ? accepts_at[c] : 0) + 1;
             exp_quads_in++;
             total_quads++;
           end
@@ -988,6 +1007,43 @@ module pixel_packer_tb #(
         widle++;
     end else
       widle = 0;
+
+    check_window_room(p);
+  endfunction
+
+  // quad_ready in the cycle that edge e begins is high exactly while the quads
+  // accepted up to e, less those picked at edges before e, are at most 24. A
+  // pick in cycle p is made at edge p + 1, so with the picks known up to
+  // cycle p the edges up to p + 2 can be checked. Only the first cycle of each
+  // stretch of wrong values is reported.
+  function automatic void check_window_room(int p);
+    int first;
+    first = (window_checked_to >= core_rise_cycle + 3) ? window_checked_to + 1 : core_rise_cycle + 3;
+    for (int e = first; e <= p + 2; e++) begin
+      bit expected;
+      if (accepts_at.exists(e)) begin
+        window_held += accepts_at[e];
+        accepts_at.delete(e);
+      end
+      if (picks_at.exists(e - 2)) begin
+        window_held -= picks_at[e - 2];
+        picks_at.delete(e - 2);
+      end
+      expected = window_held <= READY_HELD_LIMIT;
+      if (quad_ready_at.exists(e)) begin
+        window_ready_checked++;
+        if (quad_ready_at[e] !== expected) begin
+          if (!window_ready_wrong)
+            fail($sformatf("quad_ready %b in cycle %0d, expected %b with %0d quads held at its edge",
+                           quad_ready_at[e], e, expected, window_held));
+          window_ready_wrong = 1'b1;
+          window_ready_misses++;
+        end else
+          window_ready_wrong = 1'b0;
+        quad_ready_at.delete(e);
+      end
+      window_checked_to = e;
+    end
   endfunction
 
   function automatic void compare_slots(ref int expected[$], ref int observed[$], input int p);
@@ -1123,6 +1179,7 @@ module pixel_packer_tb #(
       delivery_edge.push_back(cycle);
     end
     check_empty_slots(slots);
+    picks_at[p] = slots;
     read_banks_at[p + 2] = banks;
     wlanes += slots;
     w_lanes[wopen] = wlanes;
@@ -1386,6 +1443,8 @@ module pixel_packer_tb #(
     end
     accept_inputs();
     check_reset_outputs();
+    if (core_rise_cycle >= 0 && cycle >= core_rise_cycle + 3)
+      quad_ready_at[cycle] = quad_ready;
     if (model_on && cycle - 4 >= model_start)
       model_step(cycle - 4);
     check_read_hold();

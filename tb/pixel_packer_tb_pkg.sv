@@ -5,6 +5,7 @@ package pixel_packer_tb_pkg;
   localparam int ROW_BITS = 256;
   localparam int POSITIONS = 1024;
   localparam int WINDOW_ENTRIES = 32;
+  localparam int READY_HELD_LIMIT = 24;
   localparam int WAVE_IDS = 32;
   localparam int WAVE_LANES = 16;
 
