@@ -66,7 +66,8 @@
       "+test=reset",
       "+test=waves",
       "+test=starvation",
-      "+test=random +seed=2 +macro_strict"
+      "+test=random +seed=2 +macro_strict",
+      "+test=window_room"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1934,6 +1934,7 @@ module pixel_packer_tb #(
       "reset": test_reset();
       "waves": test_waves();
       "starvation": test_starvation();
+      "window_room": test_window_room();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1330,3 +1330,113 @@ task automatic test_starvation();
   wait_drain(300);
   check_counters("after the credit starvation");
 endtask
+
+// Four quads blocked behind held write-backs, all four arriving in slot 0 of
+// eight-quad cycles so that they land side by side. With only those four
+// held, the window has room for eight more and must keep taking quads.
+function automatic logic [47:0] window_room_quad(int index, int state);
+  int pos;
+  pos = WINDOW_ENTRIES + index % (POSITIONS - WINDOW_ENTRIES);
+  return quad(pos % 32, pos / 32, state, primitive_next++);
+endfunction
+
+task automatic test_window_room();
+  int offered;
+  int waited;
+  int start;
+  int edge_four;
+  int accepted_before;
+  int accepted_held;
+  bit ready_seen;
+  logic ready_in[int];
+  max_cycles = 6000;
+  shader_depth = 64;
+  shader_delay_min = 2;
+  shader_delay_max = 2;
+  shader_from_arrival = 1'b1;
+  shader_hold = 1'b1;
+  start_bench();
+  set_timeout(2);
+
+  // 32 quads of one state on row 0, picked, with their write-backs held
+  for (int index = 0; index < WINDOW_ENTRIES; index++)
+    offer_q.push_back(quad(index, 0, 1, 1 + index));
+  quad_mode = 1;
+  waited = 0;
+  while ((delivered < WINDOW_ENTRIES || shader_fifo.size() > 0) && waited < 300) begin
+    @(tick_done);
+    waited++;
+  end
+  quad_mode = 0;
+  if (delivered < WINDOW_ENTRIES)
+    fail($sformatf("%0d of %0d quads of the first state delivered", delivered, WINDOW_ENTRIES));
+  primitive_next = 100;
+  shader_hold = 1'b0;
+
+  // Four cycles of eight quads of a second state, slot 0 at positions 0 to 3
+  offered = 0;
+  start = cycle;
+  for (int step = 0; step < 4; step++) begin
+    logic [47:0] descs[$];
+    descs.push_back(quad(step, 0, 2, primitive_next++));
+    for (int slot = 1; slot < 8; slot++)
+      descs.push_back(window_room_quad(offered++, 2));
+    send_quads_at(start + 2 + step, descs);
+  end
+
+  // The 28 quads at free positions leave. The window then holds only the four
+  // blocked ones, from two edges after the last of them is picked.
+  waited = 0;
+  edge_four = -1;
+  while (edge_four < 0 && waited < 200) begin
+    int last_pick;
+    @(tick_done);
+    ready_in[cycle] = quad_ready;
+    waited++;
+    last_pick = -1;
+    if (q.size() == 2 * WINDOW_ENTRIES)
+      for (int seq = WINDOW_ENTRIES; seq < 2 * WINDOW_ENTRIES; seq++)
+        if (int'(position_of(seq)) >= 4) begin
+          if (q[seq].pick < 0) begin
+            last_pick = -1;
+            break;
+          end
+          if (q[seq].pick > last_pick)
+            last_pick = q[seq].pick;
+        end
+    if (last_pick >= 0)
+      edge_four = last_pick + 2;
+  end
+  if (edge_four < 0) begin
+    fail("the 28 quads at free positions were not picked");
+    edge_four = cycle;
+  end
+  while (cycle < edge_four + 4) begin
+    @(tick_done);
+    ready_in[cycle] = quad_ready;
+  end
+  ready_seen = 1'b0;
+  for (int at = edge_four; at <= edge_four + 4; at++)
+    if (ready_in.exists(at) && ready_in[at] === 1'b1)
+      ready_seen = 1'b1;
+  if (!ready_seen)
+    fail($sformatf("window_room: quad_ready low in cycles %0d to %0d with only the four blocked quads held from edge %0d",
+                   edge_four, edge_four + 4, edge_four));
+
+  // Eight quads at free positions offered in every cycle while the four stay blocked
+  for (int index = 0; index < 8 * 150; index++)
+    offer_q.push_back(window_room_quad(offered++, 2));
+  accepted_before = accepted_count;
+  quad_mode = 1;
+  wait_cycles(150);
+  accepted_held = accepted_count - accepted_before;
+  $display("window_room: %0d quads accepted in 150 cycles with four blocked", accepted_held);
+  if (accepted_held < 150)
+    fail($sformatf("window_room: %0d quads accepted in 150 cycles of eight offered with four blocked, expected at least 150",
+                   accepted_held));
+
+  // Let the first state's write-backs go and drain
+  release_held(0);
+  wait_drain(3000);
+  check_counters("after the blocked quads");
+endtask

@@ -30,6 +30,7 @@ runs=(
   "+test=waves"
   "+test=starvation"
   "+test=random +seed=2 +macro_strict"
+  "+test=window_room"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
