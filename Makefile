@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/pixel_packer.toml
 
-.PHONY: all ci lint bench bench-tile-late-broken bench-tile-pins-broken model-test signoff signoff-early own-checks
+.PHONY: all ci lint bench bench-l8 bench-tile-late-broken bench-tile-pins-broken model-test signoff signoff-early own-checks
 
 all: place
 
@@ -20,6 +20,10 @@ model-test:
 
 bench:
 	tests/run_bench.sh
+
+# The window test at the other legal beat size
+bench-l8:
+	BENCH_L=8 tests/run_bench.sh "+test=window_room"
 
 # The strict macro run on a copy whose bank read data falls through to the
 # macro output after a cycle without a read. That is right only while the
