@@ -5,8 +5,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 82,000 cells; this is a ceiling at twice that.
-cells = 164000
+# Planned size, from the requirements' estimate of about 82,000 cells.
+cells = 82000
 
 [limits]
 ir_drop_pct = 3.0
