@@ -87,7 +87,8 @@ Core reset alone (``core_rst_n``):
 
 Ring reset alone (``ring_rst_n``):
 
-* The ring stop drops arriving flits and drives ``ring_out_valid`` low.
+* The ring stop drops arriving flits and drives ``ring_out_valid`` low. It
+  drops a read value that it holds.
 * A register access that had already reached the core completes there. One that
   had not is lost. The core side is not reset and keeps working.
 * ``ring_rst_n`` must reset the ring master and every ring stop together. The
@@ -172,9 +173,13 @@ A quad in slot i is accepted at a rising edge at which ``quad_valid[i]`` and
 Rasterizer order is the order of acceptance: by cycle, and within a cycle by
 ascending slot number. Descriptors of slots that are not valid are ignored.
 
-``quad_ready`` does not depend on ``quad_valid`` in the same cycle. It is low
-while the core is in reset and whenever the window might not have room for
-eight more quads.
+``quad_ready`` does not depend on ``quad_valid`` in the same cycle. Out of
+reset, from the third edge after ``core_rst_n`` rises, it is high in the cycle
+after an edge E at which at most 24 quads are held, and low after every other
+edge. The quads held at E are those accepted at E or before and
+not picked at an edge before E, so a quad picked at E still counts. Where the
+held quads sit in the window does not matter, so the window takes eight more
+quads whenever it has room for them.
 
 Waves and beats
 ---------------

@@ -470,7 +470,8 @@ class PixelPacker:
 
         outputs = self._reset_outputs()
         outputs["wb_ready"] = 1
-        outputs["quad_ready"] = int(len(self.window) + len(self.west) <= WINDOW_ENTRIES - 8)
+        picked = len(beat.quads) if beat is not None else 0
+        outputs["quad_ready"] = int(len(self.window) + len(self.west) + picked <= WINDOW_ENTRIES - 8)
         outputs["tls_req_ready"] = int(self.tile_pin is None and self.stores_open < OPEN_STORE_LIMIT)
         outputs["rd_valid"] = int(delivered is not None)
         outputs["beat"] = delivered if delivered is not None else was_ready["beat"]

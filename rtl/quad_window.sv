@@ -1,9 +1,10 @@
-// Window of 32 quads in arrival order. Quads from the west pin register are
-// spread over eight columns of four entries, one per column and cycle in
-// rotating order, and each entry keeps its descriptor, a blocked flag from the
-// in-flight map and pairwise age, same-position and same-state bits, compared
-// once at entry. An entry is eligible when it waits, is not blocked, has no
-// older entry at its position and is not at the held tile request's position.
+// Window of 32 quads in arrival order. The quads of the west pin register are
+// written into the lowest free entries, oldest quad first, and each entry
+// keeps its descriptor, a blocked flag from the in-flight map, pairwise age and
+// same-state bits compared once at entry, and the entry just older than it at
+// its position. An entry is eligible when it waits, is not blocked,
+// has no older entry at its position and is not at the held tile request's
+// position.
 module quad_window (
   input  logic           clk,
   input  logic           rst,
@@ -43,13 +44,8 @@ module quad_window (
 );
 
   localparam int ENTRIES = 32;
-  localparam int COLUMNS = 8;
-  localparam int DEPTH   = 4;
-
-  // Entry j sits in column j / DEPTH
-  function automatic int column_of(input int entry);
-    return entry / DEPTH;
-  endfunction
+  localparam int RANKS   = 8;
+  localparam int LIMIT   = ENTRIES - RANKS;
 
   function automatic logic [2:0] bank_of(input logic [2:0] x, input logic [2:0] y);
     return {x[1] ^ y[1], x[2] ^ y[0], x[0] ^ y[2]};
@@ -91,21 +87,12 @@ module quad_window (
     end
   end
 
-  // Column rotation
-  // The quad of rank r in the pin register goes to column (pointer + r) mod 8.
-  // The column of each slot is found as the quads are taken and registered
-  // with them, counting from the pointer as it stands after the edge.
-  logic [2:0]       pointer;
-  logic [2:0]       pointer_next;
-  logic [7:0][7:0]  slot_column;
-  logic [7:0][7:0]  slot_column_next;
-  logic [7:0]       column_valid;
-  logic [7:0][47:0] column_desc;
-  logic [7:0]       column_blocked;
-  logic [2:0]       column_rank [COLUMNS];
-  logic [7:0][7:0]  column_bank;
-
-  assign pointer_next = pointer + quads_in[2:0];
+  // Rank of each slot
+  // The rank of a slot among the valid slots is found as the quads are taken
+  // and registered with them. Rank r is the r-th oldest quad of the register.
+  logic [7:0][RANKS-1:0] slot_rank;
+  logic [7:0][RANKS-1:0] slot_rank_next;
+  logic [RANKS-1:0]        rank_valid;
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -114,39 +101,32 @@ module quad_window (
       for (int lower = 0; lower < slot; lower++) begin
         rank += {2'b0, quad_valid[lower]};
       end
-      slot_column_next[slot] = 8'b1 << (pointer_next + rank);
+      slot_rank_next[slot] = RANKS'(1) << rank;
+    end
+  end
+
+  // Quads taken at this edge, and the ranks that hold a quad after it
+  logic [3:0]       arriving;
+  logic [RANKS-1:0] rank_valid_next;
+
+  always_comb begin
+    arriving = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      arriving += {3'b0, quad_valid[slot] & quad_ready};
+    end
+    for (int rank = 0; rank < RANKS; rank++) begin
+      rank_valid_next[rank] = arriving > 4'(rank);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer     <= '0;
-      slot_column <= '0;
+      slot_rank  <= '0;
+      rank_valid <= '0;
     end else begin
-      pointer     <= pointer_next;
-      slot_column <= slot_column_next;
+      slot_rank  <= slot_rank_next;
+      rank_valid <= rank_valid_next;
     end
-  end
-
-  always_comb begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      column_valid[column]   = 1'b0;
-      column_desc[column]    = '0;
-      column_blocked[column] = 1'b0;
-      column_rank[column]    = 3'(column) - pointer;
-      for (int slot = 0; slot < 8; slot++) begin
-        if (pin_valid[slot] && slot_column[slot][column]) begin
-          column_valid[column]   = 1'b1;
-          column_desc[column]    |= pin_desc[slot];
-          column_blocked[column] |= lookup_in_flight[slot];
-        end
-      end
-    end
-  end
-
-  // Bank of each column's quad, kept one-hot with the entry
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_column_bank
-    assign column_bank[column] = 8'b1 << bank_of(column_desc[column][2:0], column_desc[column][7:5]);
   end
 
   // Entry state
@@ -159,25 +139,74 @@ module quad_window (
   logic [ENTRIES-1:0][9:0]  position;
   logic [ENTRIES-1:0][7:0]  bank;
 
-  // First free entry of each column
-  // A picked entry stays out of allocation for one more cycle, because the
-  // descriptor multiplexer after the beat register reads it in that cycle.
-  logic [COLUMNS-1:0] column_written;
+  // Allocation
+  // The r-th free entry after this edge, counted from entry 0, takes the quad
+  // of rank r at the next edge. A picked entry stays out of allocation for one
+  // more cycle, because the descriptor multiplexer after the beat register
+  // reads it in that cycle, so entries picked at this edge count as full.
+  logic [ENTRIES-1:0]            free_next;
+  logic [ENTRIES-1:0][RANKS-1:0] entry_rank;
+  logic [ENTRIES-1:0][RANKS-1:0] entry_rank_next;
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_allocate
-    always_comb begin
-      logic found;
-      found = 1'b0;
-      for (int row = 0; row < DEPTH; row++) begin
-        write[DEPTH*column + row] = 1'b0;
-        if (!waiting[DEPTH*column + row] && !leaving[DEPTH*column + row] && !found) begin
-          write[DEPTH*column + row] = column_valid[column];
-          found = 1'b1;
+  assign free_next = ~waiting & ~write;
+
+  // Free entries below each entry, counted up to 8 in a prefix tree
+  logic [5:0][ENTRIES-1:0][3:0] free_count;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_count[0][entry] = {3'b0, free_next[entry]};
+    end
+    for (int level = 1; level <= 5; level++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        int span;
+        int base;
+        logic [4:0] sum;
+        span = 1 << (level - 1);
+        base = (entry / span) * span;
+        free_count[level][entry] = free_count[level - 1][entry];
+        if ((entry / span) % 2 == 1) begin
+          sum = {1'b0, free_count[level - 1][entry]} + {1'b0, free_count[level - 1][base - 1]};
+          free_count[level][entry] = sum > 5'd8 ? 4'd8 : sum[3:0];
         end
       end
     end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic [3:0] below;
+      below = entry == 0 ? 4'd0 : free_count[5][entry - 1];
+      entry_rank_next[entry] = '0;
+      if (free_next[entry] && !below[3]) begin
+        entry_rank_next[entry] = RANKS'(1) << below[2:0];
+      end
+    end
+  end
 
-    assign column_written[column] = |write[DEPTH*column +: DEPTH];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_rank <= '0;
+    end else begin
+      entry_rank <= entry_rank_next;
+    end
+  end
+
+  // Incoming quad of each entry, and the slot it comes from
+  logic [ENTRIES-1:0][7:0]  written_slot;
+  logic [ENTRIES-1:0][47:0] incoming_desc;
+  logic [ENTRIES-1:0]       incoming_blocked;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      write[entry]            = |(entry_rank[entry] & rank_valid);
+      incoming_desc[entry]    = '0;
+      incoming_blocked[entry] = 1'b0;
+      for (int slot = 0; slot < 8; slot++) begin
+        written_slot[entry][slot] = pin_valid[slot] & |(entry_rank[entry] & slot_rank[slot]);
+        if (written_slot[entry][slot]) begin
+          incoming_desc[entry]    |= pin_desc[slot];
+          incoming_blocked[entry] |= lookup_in_flight[slot];
+        end
+      end
+    end
   end
 
   // Descriptor storage
@@ -196,8 +225,8 @@ module quad_window (
     logic [7:0]  stored_bank;
 
     always_ff @(posedge gated_clk) begin
-      stored      <= column_desc[column_of(entry)];
-      stored_bank <= column_bank[column_of(entry)];
+      stored      <= incoming_desc[entry];
+      stored_bank <= 8'b1 << bank_of(incoming_desc[entry][2:0], incoming_desc[entry][7:5]);
     end
 
     assign desc[entry]     = stored;
@@ -205,70 +234,71 @@ module quad_window (
     assign bank[entry]     = stored_bank;
   end
 
-  // Entry-time compares against stored entries and the other columns
-  logic [COLUMNS-1:0][ENTRIES-1:0] column_same_position;
-  logic [COLUMNS-1:0][ENTRIES-1:0] column_same_state;
-  logic [COLUMNS-1:0][COLUMNS-1:0] columns_same_position;
-  logic [COLUMNS-1:0][COLUMNS-1:0] columns_same_state;
-  logic [COLUMNS-1:0][COLUMNS-1:0] column_older;
+  // Entry-time compares
+  // States are compared with every entry as it stands after the edge, so an
+  // entry written at the same edge is compared with its own incoming quad.
+  // Positions are compared with the stored entries and between the slots.
+  logic [ENTRIES-1:0][9:0]   current_state;
+  logic [7:0][ENTRIES-1:0]   slot_same_state;
+  logic [7:0][ENTRIES-1:0]   slot_same_position;
+  logic [7:0][7:0]           slots_same_position;
+  logic [7:0]                slot_hold_match;
 
   always_comb begin
-    for (int column = 0; column < COLUMNS; column++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      current_state[entry] = write[entry] ? incoming_desc[entry][23:14] : desc[entry][23:14];
+    end
+    for (int slot = 0; slot < 8; slot++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        column_same_position[column][entry] = column_desc[column][9:0] == desc[entry][9:0];
-        column_same_state[column][entry]    = column_desc[column][23:14] == desc[entry][23:14];
+        slot_same_state[slot][entry]    = pin_desc[slot][23:14] == current_state[entry];
+        slot_same_position[slot][entry] = pin_desc[slot][9:0] == position[entry];
       end
-      for (int other = 0; other < COLUMNS; other++) begin
-        columns_same_position[column][other] = column_desc[column][9:0] == column_desc[other][9:0];
-        columns_same_state[column][other]    = column_desc[column][23:14] == column_desc[other][23:14];
-        column_older[column][other]          = column_rank[column] < column_rank[other];
+      for (int other = 0; other < 8; other++) begin
+        slots_same_position[slot][other] = pin_desc[slot][9:0] == pin_desc[other][9:0];
       end
+      slot_hold_match[slot] = pin_desc[slot][9:0] == hold_next_position;
     end
   end
 
   // Pair matrices, stored for i < j
-  // Age is set when entry i is older than entry j.
+  // Age is set when entry i is older than entry j. Quads enter the lowest free
+  // entries in slot order, so of two entries written at one edge the lower
+  // one is older.
   logic [ENTRIES-1:0][ENTRIES-1:0] age;
-  logic [ENTRIES-1:0][ENTRIES-1:0] same_position;
   logic [ENTRIES-1:0][ENTRIES-1:0] same_state;
 
   for (genvar first = 0; first < ENTRIES; first++) begin : g_pair_row
     for (genvar second = 0; second < ENTRIES; second++) begin : g_pair
       if (first < second) begin : g_stored
-        localparam int FIRST_COLUMN  = column_of(first);
-        localparam int SECOND_COLUMN = column_of(second);
-
         logic age_bit;
-        logic position_bit;
         logic state_bit;
+        logic pair_same_state;
 
-        always_ff @(posedge clk) begin
-          if (write[first] && write[second]) begin
-            age_bit      <= column_older[FIRST_COLUMN][SECOND_COLUMN];
-            position_bit <= columns_same_position[FIRST_COLUMN][SECOND_COLUMN];
-            state_bit    <= columns_same_state[FIRST_COLUMN][SECOND_COLUMN];
-          end else if (write[second]) begin
-            age_bit      <= 1'b1;
-            position_bit <= column_same_position[SECOND_COLUMN][first];
-            state_bit    <= column_same_state[SECOND_COLUMN][first];
-          end else if (write[first]) begin
-            age_bit      <= 1'b0;
-            position_bit <= column_same_position[FIRST_COLUMN][second];
-            state_bit    <= column_same_state[FIRST_COLUMN][second];
+        // Of two entries written at one edge each compares with the other
+        // alike, so both terms can be taken together.
+        always_comb begin
+          pair_same_state = 1'b0;
+          for (int slot = 0; slot < 8; slot++) begin
+            pair_same_state |= written_slot[second][slot] & slot_same_state[slot][first]
+                               | written_slot[first][slot] & slot_same_state[slot][second];
           end
         end
 
-        assign age[first][second]           = age_bit;
-        assign same_position[first][second] = position_bit;
-        assign same_state[first][second]    = state_bit;
+        always_ff @(posedge clk) begin
+          if (write[first] || write[second]) begin
+            age_bit   <= write[second];
+            state_bit <= pair_same_state;
+          end
+        end
+
+        assign age[first][second]        = age_bit;
+        assign same_state[first][second] = state_bit;
       end else if (first == second) begin : g_self
-        assign age[first][second]           = 1'b0;
-        assign same_position[first][second] = 1'b1;
-        assign same_state[first][second]    = 1'b1;
+        assign age[first][second]        = 1'b0;
+        assign same_state[first][second] = 1'b1;
       end else begin : g_mirror
-        assign age[first][second]           = ~age[second][first];
-        assign same_position[first][second] = same_position[second][first];
-        assign same_state[first][second]    = same_state[second][first];
+        assign age[first][second]        = ~age[second][first];
+        assign same_state[first][second] = same_state[second][first];
       end
     end
   end
@@ -300,7 +330,7 @@ module quad_window (
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      hold_match_next[entry] = write[entry] ? column_desc[column_of(entry)][9:0] == hold_next_position
+      hold_match_next[entry] = write[entry] ? |(written_slot[entry] & slot_hold_match)
                                             : position[entry] == hold_next_position;
     end
   end
@@ -347,32 +377,76 @@ module quad_window (
   end
 
   // Same-position order for the next cycle
-  // Every entry waiting now is still in the window after the edge, picked or
-  // not, so the result does not depend on this cycle's pick.
-  logic [ENTRIES-1:0] older_same_position_next;
+  // The entries waiting at one position form a line in age order. Each keeps
+  // the entry just older than it (its predecessor), and the youngest is
+  // marked as the tail. Only the oldest can be picked, so an entry has an
+  // older one at its position until its predecessor leaves. An arriving quad
+  // follows the highest lower slot arriving at its position with it, or else
+  // the tail there.
+  logic [ENTRIES-1:0]      tail;
+  logic [ENTRIES-1:0]      tail_next;
+  logic [ENTRIES-1:0][4:0] predecessor;
+  logic [ENTRIES-1:0][4:0] predecessor_next;
+  logic [ENTRIES-1:0]      older_same_position_next;
+  logic [7:0][4:0]         slot_entry;
+  logic [7:0][4:0]         slot_predecessor;
+  logic [7:0]              slot_has_predecessor;
+  logic [7:0]              slot_tail;
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      logic stored;
-      logic arriving;
-      stored   = 1'b0;
-      arriving = 1'b0;
-      for (int other = 0; other < ENTRIES; other++) begin
-        stored |= waiting[other] & age[other][entry] & same_position[other][entry];
-      end
-      older_same_position_next[entry] = stored;
-      if (write[entry]) begin
-        stored = 1'b0;
-        for (int other = 0; other < ENTRIES; other++) begin
-          stored |= waiting[other] & column_same_position[column_of(entry)][other];
-        end
-        for (int column = 0; column < COLUMNS; column++) begin
-          arriving |= column_valid[column] & column_older[column][column_of(entry)]
-                      & columns_same_position[column][column_of(entry)];
-        end
-        older_same_position_next[entry] = stored | arriving;
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_entry[slot] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        slot_entry[slot] |= {5{written_slot[entry][slot]}} & 5'(entry);
       end
     end
+
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_predecessor[slot]     = '0;
+      slot_has_predecessor[slot] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (waiting[entry] && tail[entry] && slot_same_position[slot][entry]) begin
+          slot_predecessor[slot]     |= 5'(entry);
+          slot_has_predecessor[slot] = 1'b1;
+        end
+      end
+      for (int lower = 0; lower < slot; lower++) begin
+        if (pin_valid[lower] && slots_same_position[lower][slot]) begin
+          slot_predecessor[slot]     = slot_entry[lower];
+          slot_has_predecessor[slot] = 1'b1;
+        end
+      end
+      slot_tail[slot] = 1'b1;
+      for (int higher = slot + 1; higher < 8; higher++) begin
+        if (pin_valid[higher] && slots_same_position[slot][higher]) begin
+          slot_tail[slot] = 1'b0;
+        end
+      end
+    end
+
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int slot = 0; slot < 8; slot++) begin
+        taken |= pin_valid[slot] & slot_same_position[slot][entry];
+      end
+      tail_next[entry]                = tail[entry] & ~taken;
+      predecessor_next[entry]         = predecessor[entry];
+      older_same_position_next[entry] = older_same_position[entry] & ~leaving[predecessor[entry]];
+      if (write[entry]) begin
+        tail_next[entry]                = |(written_slot[entry] & slot_tail);
+        predecessor_next[entry]         = '0;
+        older_same_position_next[entry] = |(written_slot[entry] & slot_has_predecessor);
+        for (int slot = 0; slot < 8; slot++) begin
+          predecessor_next[entry] |= {5{written_slot[entry][slot]}} & slot_predecessor[slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail        <= tail_next;
+    predecessor <= predecessor_next;
   end
 
   always_ff @(posedge clk) begin
@@ -387,7 +461,7 @@ module quad_window (
       older_same_position <= older_same_position_next;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (write[entry]) begin
-          blocked[entry] <= column_blocked[column_of(entry)];
+          blocked[entry] <= incoming_blocked[entry];
         end else begin
           blocked[entry] <= (blocked[entry] & ~clear_hit[entry]) | pick_hit[entry]
                             | (tile_start & hold_match[entry]);
@@ -397,19 +471,22 @@ module quad_window (
   end
 
   // Room for eight more quads
-  // Entries picked in this cycle count as full, so the check stays off the pick.
-  // While quad_ready is high the pin register may fill at this edge as well.
-  logic quad_ready_next;
+  // Held quads are those in the window and the pin register after this edge,
+  // with entries picked at this edge still counted, so the count stays off
+  // the pick. quad_ready is high while at most 24 are held. The count of
+  // quads taken at this edge is compared as a thermometer, to keep the quad
+  // input's path short.
+  logic [5:0] occupied;
+  logic       quad_ready_next;
 
   always_comb begin
-    quad_ready_next = 1'b1;
-    for (int column = 0; column < COLUMNS; column++) begin
-      logic [2:0] room;
-      room = '0;
-      for (int row = 0; row < DEPTH; row++) begin
-        room += {2'b0, ~waiting[DEPTH*column + row] & ~write[DEPTH*column + row]};
-      end
-      if (room < (quad_ready ? 3'd2 : 3'd1)) begin
+    occupied = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      occupied += {5'b0, waiting[entry] | write[entry]};
+    end
+    quad_ready_next = occupied <= 6'(LIMIT);
+    for (int count = 1; count <= RANKS; count++) begin
+      if (rank_valid_next[count - 1] && occupied > 6'(LIMIT - count)) begin
         quad_ready_next = 1'b0;
       end
     end
@@ -442,7 +519,12 @@ module quad_window (
   hold_block_current: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hold_valid |-> hold_block == hold_match);
 
-  column_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    column_written == column_valid);
+  for (genvar slot = 0; slot < 8; slot++) begin : g_one_tail
+    one_tail: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      pin_valid[slot] |-> $countones(waiting & tail & slot_same_position[slot]) <= 1);
+  end
+
+  entry_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $countones(write) == $countones(pin_valid));
 
 endmodule

@@ -7,7 +7,7 @@ module reset_sync (
 
   logic first_stage;
 
-  // Both stages sample the raw port, since the scan flops have no reset pin.
+  // Plain flops without a reset pin, since the scan flops have none
   always_ff @(posedge clk) begin
     first_stage <= ~reset_n_in;
     reset       <= first_stage;
