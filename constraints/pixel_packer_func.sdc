@@ -8,7 +8,8 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift off
+# Scan shift off. Scan enable is tied low outside test, so the functional
+# mode holds it at 0; the shift mode times it.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -90,11 +91,18 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[32]}]
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 500
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
+# Crossing registers of the register ring handshake
+set ring_crossing [get_cells {u_ring_node.ring_request* u_ring_node.ring_write* u_ring_node.ring_address*}]
+set core_crossing [get_cells {u_config_regs.core_acknowledge* u_config_regs.core_read_data*}]
+
 # Register ring handshake. Request and acknowledge cross through two-stage
 # synchronizers while address and data are held. Each crossing path is bounded
 # to one core cycle, so the held bits settle before the synchronized request or
-# acknowledge can select them; hold does not apply between unrelated clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# acknowledge can select them, and hold does not apply between unrelated clocks.
+# The bounds start at the crossing registers by name. Started at a whole clock,
+# they were carried on every path of that clock, which slowed every port's
+# path search in the sign-off's audit.
+set_max_delay -ignore_clock_latency -from $ring_crossing -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from $core_crossing -to [get_clocks ring_clk] $core_period
+set_false_path -hold -from $ring_crossing -to [get_clocks core_clk]
+set_false_path -hold -from $core_crossing -to [get_clocks ring_clk]

@@ -7,9 +7,6 @@ create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift on
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [get_ports *]
@@ -31,7 +28,12 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 set outside [expr {0.4 * $shift_period}]
 
-# Ports on core_clk, scan chains 0 to 31 included
+# Ports on core_clk, scan chains 0 to 31 included. Scan enable is not held
+# at 1 here but timed from its port, because it falls after the last shift
+# edge and must settle before the capture edge one period later. Its paths to
+# the ring stop's scan flops end on ring_clk, which the tester drives with the
+# same waveform, so they are timed over one period too. The capture paths are
+# timed here as well, at the shift period.
 set core_in [get_ports {quad_valid[*] quad_desc[*] rd_credit wb_valid wb_wave[*] wb_lane[*] wb_slot_valid[*] wb_data[*] wb_mask[*] tls_req_valid tls_req_store tls_req_index[*] tls_req_data[*] tls_rsp_ready}]
 set core_out [get_ports {quad_ready rd_valid rd_wave[*] rd_lane[*] rd_last rd_state[*] rd_slot_valid[*] rd_coverage[*] rd_position[*] rd_primitive[*] rd_data[*] wb_ready tls_req_ready tls_rsp_valid tls_rsp_index[*] tls_rsp_data[*] tls_idle}]
 set core_scan_in [list scan_en]
@@ -63,10 +65,16 @@ set_output_delay {*}$ring -min 0 $ring_out
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 500
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Register ring handshake, unrelated clocks in shift too. The crossing paths
-# keep the functional bound of one core cycle (769 ps), so that shift timing
-# passes no longer wire than the functional mode allows; hold does not apply.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 769
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 769
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Crossing registers of the register ring handshake
+set ring_crossing [get_cells {u_ring_node.ring_request* u_ring_node.ring_write* u_ring_node.ring_address*}]
+set core_crossing [get_cells {u_config_regs.core_acknowledge* u_config_regs.core_read_data*}]
+
+# Register ring handshake. The tester drives both clocks from one clock, so
+# in this mode the crossing paths are timed as paths of one clock. Setup keeps
+# the functional bound of one core cycle (769 ps), starting at the crossing
+# registers, so that shift timing passes no longer wire than the functional
+# mode allows. Hold is timed as for any other path, because a capture edge can
+# change the stop's request, address and data while the core flops behind them
+# capture.
+set_max_delay -ignore_clock_latency -from $ring_crossing -to [get_clocks core_clk] 769
+set_max_delay -ignore_clock_latency -from $core_crossing -to [get_clocks ring_clk] 769

@@ -43,7 +43,12 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 # from 40% of the period, its tree to every scan flop took the tree step's
 # setup repair to -250 ps and spent SLVT cells on a path that never runs at
 # that speed.
-$(shell mkdir -p $(FLOW_WORK); grep -v 'set_case_analysis.*scan_en' $(FLOW_SOURCE_SDC) > $(FLOW_SDC).new; \
+# The ring handshake's crossing paths keep their hold check in the flow. The
+# functional mode false-paths it between the unrelated clocks, but the shift
+# mode times it, with both clocks from the tester's one clock, and the two
+# clocks' edges meet at time zero here, so the flow repairs the same check.
+$(shell mkdir -p $(FLOW_WORK); grep -v 'set_case_analysis.*scan_en\|set_false_path -hold -from $$\(ring\|core\)_crossing' \
+  $(FLOW_SOURCE_SDC) > $(FLOW_SDC).new; \
   echo 'set_false_path -setup -from [get_ports scan_en]' >> $(FLOW_SDC).new; \
   cmp -s $(FLOW_SDC).new $(FLOW_SDC) && rm $(FLOW_SDC).new || mv $(FLOW_SDC).new $(FLOW_SDC))
 
