@@ -100,7 +100,7 @@ OWN_CHECKS := four-state four-state-netlist check-place scan-shift-check check-c
 # a plain run records.
 SIGNOFF_BARS ?=
 
-signoff: timing-eco
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(SIGNOFF_BARS),$(SIGNOFF_BARS),--record) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -108,7 +108,7 @@ signoff: timing-eco
 
 own-checks: $(OWN_CHECKS)
 
-signoff-early: place eco-constraints
+signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 ci:

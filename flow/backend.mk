@@ -6,11 +6,9 @@
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/pixel_packer/eco
 FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/pixel_packer/eco
-FLOW_TIMING_ECO_RESULTS := $(FLOW_WORK)/results/asap7/pixel_packer/timing_eco
-FLOW_TIMING_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/pixel_packer/timing_eco
-# The layout that is signed off and handed off, release 1.1's
-FLOW_SIGNED_RESULTS := $(FLOW_TIMING_ECO_RESULTS)
-FLOW_SIGNED_REPORTS := $(FLOW_TIMING_ECO_REPORTS)
+# The layout that is signed off and handed off, the ECO's
+FLOW_SIGNED_RESULTS := $(FLOW_ECO_RESULTS)
+FLOW_SIGNED_REPORTS := $(FLOW_ECO_REPORTS)
 BACKEND_CHECKS := $(abspath build/backend/checks)
 
 # The specification's clock and threshold limits
@@ -50,64 +48,6 @@ eco: final
 	done
 	$(STOCK_FLOW) FLOW_VARIANT=eco do-gds
 
-# Constraints of release 1.1. The release layout is rebuilt from the
-# constraints it was signed off with, so the changes since stand in a patch
-# on a copy: crossing bounds that start at the crossing registers, and scan
-# enable timed in the shift mode.
-ECO_CONSTRAINTS := build/eco/constraints
-ECO_CONSTRAINT_FILES := $(ECO_CONSTRAINTS)/pixel_packer_func.sdc $(ECO_CONSTRAINTS)/pixel_packer_shift.sdc
-
-.PHONY: eco-constraints timing-eco timing-eco-run
-eco-constraints: $(ECO_CONSTRAINT_FILES)
-
-$(ECO_CONSTRAINT_FILES) &: constraints/pixel_packer_func.sdc constraints/pixel_packer_shift.sdc eco/constraints.patch
-	rm -rf build/eco/patched
-	mkdir -p build/eco/patched $(ECO_CONSTRAINTS)
-	cp -r constraints build/eco/patched/
-	patch -s -p1 -d build/eco/patched < eco/constraints.patch
-	for file in $(notdir $(ECO_CONSTRAINT_FILES)); do \
-	  cmp -s build/eco/patched/constraints/$$file $(ECO_CONSTRAINTS)/$$file || \
-	    cp build/eco/patched/constraints/$$file $(ECO_CONSTRAINTS)/$$file; \
-	done
-	touch $(ECO_CONSTRAINT_FILES)
-
-# Timing ECO of release 1.1 on the release layout (the ECO's above), as the
-# variant timing_eco with its own final report and GDS. It repairs the port
-# paths against the hand-off SDC's budgets at the slow corner, which a top
-# times from the views, and keeps the clock tree, the logic but for sizes and
-# buffers, and every other cell's place. This layout is handed off and signed.
-# Slack kept in hand at the ports for the views' difference from the flat block
-ECO_SETUP_MARGIN := 8
-ECO_BUDGET_WRITER := scripts/handoff_sdc.tcl
-
-timing-eco: eco eco-constraints
-	$(MAKE) --no-print-directory timing-eco-run
-
-# From the release layout as it stands, without running the earlier stages
-timing-eco-run: eco-constraints
-	rm -rf $(FLOW_TIMING_ECO_RESULTS) $(FLOW_TIMING_ECO_REPORTS)
-	mkdir -p $(FLOW_TIMING_ECO_RESULTS)
-	cp $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.odb
-	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.sdc
-	cp $(FLOW_ECO_RESULTS)/6_final.spef $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.spef
-	ln -s 6_eco_in.spef $(FLOW_TIMING_ECO_RESULTS)/pixel_packer_slow.spef
-	grep -v 'set_case_analysis.*scan_en' $(ECO_CONSTRAINTS)/pixel_packer_func.sdc > $(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc
-	echo 'set_false_path -setup -from [get_ports scan_en]' >> $(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc
-	$(STOCK_FLOW) FLOW_VARIANT=eco CORNERS=slow HANDOFF_DIR=$(FLOW_TIMING_ECO_RESULTS) \
-	  HANDOFF_MODE_SDC=$(abspath $(ECO_CONSTRAINTS)/pixel_packer_func.sdc) \
-	  HANDOFF_ARRIVAL=$(FLOW_TIMING_ECO_RESULTS)/arrival_func_slow.txt \
-	  run RUN_SCRIPT=$(abspath flow/handoff_arrival.tcl) RUN_LOG_NAME_STEM=timing_eco_arrival
-	tclsh $(ECO_BUDGET_WRITER) $(ECO_CONSTRAINTS)/pixel_packer_func.sdc $(HANDOFF_SDC_HELPER) \
-	  $(FLOW_TIMING_ECO_RESULTS)/arrival_func_slow.txt slow $(FLOW_TIMING_ECO_RESULTS)/handoff_func_slow.sdc
-	grep -E '^set_(in|out)put_delay .*-max' $(FLOW_TIMING_ECO_RESULTS)/handoff_func_slow.sdc \
-	  > $(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc
-	test -s $(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc
-	$(STOCK_FLOW) FLOW_VARIANT=timing_eco ECO_SDC_FILE=$(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc \
-	  ECO_PORT_BUDGETS=$(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco
-	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-6_report
-	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-gds
-
 CHECK_CLOCK_TREE = $(PYTHON) scripts/check_clock_tree.py --sdc $(FLOW_SOURCE_SDC) \
   $(addprefix --lef ,$(LAYOUT_LEFS)) --lib-dir $(KIT_LIB_DIR) --macro-lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib \
   --clock core_clk --clock ring_clk --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) \
@@ -138,7 +78,7 @@ CHECK_ROUTED = $(PYTHON) scripts/check_routed.py --corner slow --corner fast
 
 check-routed:
 	$(CHECK_ROUTED) --drc $(FLOW_REPORTS)/5_route_drc.rpt --drc $(FLOW_ECO_REPORTS)/6_eco_drc.rpt \
-	  --drc $(FLOW_TIMING_ECO_REPORTS)/6_eco_drc.rpt --slack $(FLOW_SIGNED_REPORTS)/6_final_slack.rpt --pending signoff/pending
+	  --slack $(FLOW_SIGNED_REPORTS)/6_final_slack.rpt --pending signoff/pending
 
 # The check must refuse a violation and a miss that are not listed, and a
 # slack report that lacks a corner
@@ -169,7 +109,7 @@ HANDOFF_RCX_INDEX := 0
 # Each mode's SDC is written at each corner as plain SDC, with the clock
 # arrival of the budgets' reference register that the helper would find
 # there as numbers
-HANDOFF_MODE_SDC_DIR ?= $(ECO_CONSTRAINTS)
+HANDOFF_MODE_SDC_DIR ?= constraints
 HANDOFF_SDC_HELPER = $(shell sed -n 's/^source //p' $(HANDOFF_MODE_SDC_DIR)/pixel_packer_func.sdc)
 
 # The timing views take the functional constraints with scan enable free,
@@ -181,18 +121,18 @@ HANDOFF_SDC_HELPER = $(shell sed -n 's/^source //p' $(HANDOFF_MODE_SDC_DIR)/pixe
 # driver's delay out of every arc.
 HANDOFF_SDC := $(HANDOFF_WORK)/pixel_packer_views.sdc
 HANDOFF_FLOW = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
-  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=timing_eco
+  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=eco
 
-handoff: timing-eco
+handoff: eco
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory check-handoff
 
 # From the ECO's final results as they stand, without running the ECO again
-handoff-views: eco-constraints
+handoff-views:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(FLOW_SIGNED_RESULTS)/6_final.gds $(HANDOFF_DIR)/pixel_packer.gds
-	grep -v 'set_case_analysis.*scan_en' $(ECO_CONSTRAINTS)/pixel_packer_func.sdc | \
+	grep -v 'set_case_analysis.*scan_en' $(HANDOFF_MODE_SDC_DIR)/pixel_packer_func.sdc | \
 	  sed '/^[[:space:]]*set_driving_cell/d' > $(HANDOFF_SDC)
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views
 	for corner in $(HANDOFF_CORNERS); do \
@@ -349,11 +289,11 @@ handoff-sdc-kinder-bad:
 SCAN_ENABLE_DIR := $(abspath build/backend/scan_enable)
 
 .PHONY: scan-enable-report
-scan-enable-report: eco-constraints
+scan-enable-report:
 	mkdir -p $(SCAN_ENABLE_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(STOCK_FLOW) FLOW_VARIANT=timing_eco CORNERS=$$corner \
-	    SCAN_ENABLE_SDC=$(abspath $(ECO_CONSTRAINTS)/pixel_packer_shift.sdc) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$$corner.txt \
+	  $(STOCK_FLOW) FLOW_VARIANT=eco CORNERS=$$corner \
+	    SCAN_ENABLE_SDC=$(abspath constraints/pixel_packer_shift.sdc) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$$corner.txt \
 	    run RUN_SCRIPT=$(abspath flow/scan_enable_report.tcl) RUN_LOG_NAME_STEM=scan_enable_$$corner || exit 1; \
 	  cat $(SCAN_ENABLE_DIR)/$$corner.txt; \
 	done

@@ -11,23 +11,16 @@ patience = 7
 
 [files]
 synth = "build/synth/pixel_packer.v"
-def = "build/flow/results/asap7/pixel_packer/timing_eco/6_final.def"
-gds = "build/flow/results/asap7/pixel_packer/timing_eco/6_final.gds"
-
-# Release 1.1 is a timing ECO on the routed layout of release 1.0, which
-# make rebuilds from the same files before the ECO. The ECO only sizes cells
-# and adds buffers, and moves no other cell.
-[frozen]
-start = "build/flow/results/asap7/pixel_packer/eco/6_final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "logic", "placement"]
+def = "build/flow/results/asap7/pixel_packer/eco/6_final.def"
+gds = "build/flow/results/asap7/pixel_packer/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/eco/constraints/pixel_packer_func.sdc"]
+sdc = ["constraints/pixel_packer_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/constraints/pixel_packer_shift.sdc"]
+sdc = ["constraints/pixel_packer_shift.sdc"]
 
 # The kit's model of the register file has other pin names than its LEF.
 [[macro]]
