@@ -47,8 +47,12 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 # functional mode false-paths it between the unrelated clocks, but the shift
 # mode times it, with both clocks from the tester's one clock, and the two
 # clocks' edges meet at time zero here, so the flow repairs the same check.
+# Their setup bounds start at each clock here, because the scan swap after
+# the floorplan replaces the crossing registers, and the flow then drops an
+# exception that names them.
 $(shell mkdir -p $(FLOW_WORK); grep -v 'set_case_analysis.*scan_en\|set_false_path -hold -from $$\(ring\|core\)_crossing' \
-  $(FLOW_SOURCE_SDC) > $(FLOW_SDC).new; \
+  $(FLOW_SOURCE_SDC) | sed 's/-from $$ring_crossing /-from [get_clocks ring_clk] /; s/-from $$core_crossing /-from [get_clocks core_clk] /' \
+  > $(FLOW_SDC).new; \
   echo 'set_false_path -setup -from [get_ports scan_en]' >> $(FLOW_SDC).new; \
   cmp -s $(FLOW_SDC).new $(FLOW_SDC) && rm $(FLOW_SDC).new || mv $(FLOW_SDC).new $(FLOW_SDC))
 
