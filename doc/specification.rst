@@ -56,8 +56,8 @@ Units
      - Job
      - Planned cells
    * - ``quad_window``
-     - 32 entries in arrival order, age matrix, blocked flag per entry,
-       same-position order
+     - 32 entries, allocation of free entries, age and same-state
+       matrices, blocked flag per entry, same-position line
      - 10,000
    * - ``wave_packer``
      - one-cycle pick of up to L quads, wave open and close, wave IDs, credits,
@@ -248,6 +248,34 @@ after routing.
 The write port takes a beat in every cycle outside reset. A beat's slots were
 picked in distinct banks, so its write-back can never collide with itself in
 the crossbar, and write-backs of different beats arrive one per cycle.
+
+Window
+~~~~~~
+
+The window is 32 entries with no fixed order among them. The quads of the
+west pin register go into the lowest free entries, the oldest quad into the
+lowest, so any free entry can take any quad and eight quads always fit while
+24 or fewer are held. Which entry takes the quad of each rank is worked out a
+cycle ahead, by a prefix count of the free entries, and registered, so the
+write itself is only an AND-OR from the pin register. An entry picked at an
+edge stays out of allocation for one more cycle, since the descriptor
+multiplexer after the beat register still reads it.
+
+``quad_ready`` counts held quads, not where they sit. After each edge the
+window's entries (those picked at the edge still counted) and the quads just
+taken into the pin register are added, and ``quad_ready`` is high for the next
+cycle if the sum is 24 or less. The quads taken are counted as a thermometer
+of ``quad_valid``, so the quad input sees only a short compare.
+
+Each entry keeps its descriptor, its bank one-hot, a blocked flag, and two
+pair matrices written as it enters: age and same state. Same-position order
+needs no matrix. The entries waiting at one position form a line in age
+order, each entry keeps the index of the entry just older (its predecessor),
+and the youngest is marked as the tail. A quad that arrives follows the tail
+at its position, or a lower slot of its own cycle at the same position. Only
+the oldest entry at a position can be picked, so an entry has an older one at
+its position exactly until its predecessor is picked, which it sees one cycle
+later like the blocked flags.
 
 Why the pick is one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
