@@ -75,9 +75,15 @@ remove_fillers
 source [file join [file dirname [info script]] route_global.tcl]
 global_route -start_incremental
 repair_design -slew_margin 10 -verbose
-# Sign-off's extraction read 2 ps less setup slack than the flow's on the
-# tile port's inputs, so setup is repaired with a small margin.
-repair_timing -setup -setup_margin 5 -verbose
+# Setup is repaired with a margin, because detailed routing took 12 ps from
+# the worst end after this repair (a crossbar driver into a register file's
+# data pin, on the layout of the window with free allocation), and sign-off's
+# extraction read 2 ps less than the flow's on the tile port's inputs.
+# Options of the router's own for this repair come from tools/.
+if {[env_var_exists_and_non_empty ECO_SETUP_OPT_CONFIG]} {
+  set_opt_config {*}$::env(ECO_SETUP_OPT_CONFIG)
+}
+repair_timing -setup -setup_margin 15 -verbose
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 # Options of the router's own for hold repair come from tools/. With them it
 # buffers only the ends under the margin, where it also padded ends that met
