@@ -5,13 +5,15 @@ The pixel packer is one flat hard block between the rasterizer on its west
 edge, the shader core on its east edge and the tile load/store engine on its
 north edge. These notes are for the shader-core owner and for chip
 integration. The ports and their protocols are in *Interface*, and the design
-behind the figures below is in *Specification*. The release layout is the
-one that ``make eco`` builds from a clean checkout of commit 0ef6bea, release
-1.0 (*Release 1.0* in the README). We call R1 the layout of commit faecf5d,
-on which the sign-off command first ran with ``--release``. The two are the
-same file up to the timing ECO, whose hold repair in the release layout added
-8 hold buffers where R1's added 2,420. Figures name the layout they come
-from.
+behind the figures below is in *Specification*. The notes describe the
+hand-off of release 1.1, commit a2f13e6 (*Release 1.1* in the README). Its
+layout is that of release 1.0 (commit 921637a) with six cells resized in
+place on output paths of ``tls_rsp_data`` by release 1.1's timing ECO
+(``make timing-eco``), and nothing before that ECO changed. We call R1 the
+layout of commit faecf5d, on which the sign-off command first ran with
+``--release``. R1 and the release 1.0 layout are the same file up to the ECO
+of ``make eco``, whose hold repair added 8 hold buffers in release 1.0 where
+R1's added 2,420. Figures name the layout they come from.
 
 What the neighbours must do
 ---------------------------
@@ -29,16 +31,16 @@ In normal operation the block relies on its neighbours for the following.
   a discarded quad with a zero mask.
 * The tile load/store engine keeps to 390 ps outside the block on the north
   port. It stores a tile only after the tile's last quad was accepted and it
-  has then seen ``tls_idle`` high. At a top timed from the Liberty views, two
-  bits of ``tls_rsp_data`` leave it up to 3.7 ps less (*Timing views at the
-  top*).
+  has then seen ``tls_idle`` high.
 * Chip integration clocks the neighbours' port registers at the block's mean
   register clock arrival (*Clocks*), merges the register files' layout into
   the GDS, where they are empty cells, feeds the block from its M8 and M9
   straps, and counts each register file as *Power* below says until the
   SRAMs have a power model.
 
-After a reset the neighbours follow the rules in *Resets*.
+At a top timed from the hand-off views every port meets its budget, at both
+corners and in both modes (*Timing views at the top*). After a reset the
+neighbours follow the rules in *Resets*.
 
 Port budgets
 ------------
@@ -76,7 +78,10 @@ with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
 
 ``scan_en`` fans out through a buffer tree to the scan enable of every scan
 flop and the test enable of every clock gate. It is held at 0 in the
-``func`` mode and timed only in the ``shift`` mode.
+``func`` mode, because the chip ties it low outside test. In the ``shift``
+mode it is an input with the shift budget. It falls after the last shift edge
+and must settle before the capture edge one shift period later
+(*Specification*, "Test").
 
 Clocks
 ------
@@ -87,7 +92,7 @@ inside the block is at most 380 ps and its skew at most 60 ps at every corner
 core. R1 measures 368.6 ps and 55.4 ps at SS, 289.5 and 49.0 ps at TT and
 249.5 and 47.1 ps at FF (``make check-clock-tree``). The port budgets count
 from the mean clock arrival at the block's registers, 310.0 ps at the slow
-corner and 202.3 ps at the fast one in the release layout
+corner and 202.3 ps at the fast one in the release 1.0 layout
 (``flow/handoff_arrival.tcl``), so the shader core's and the load/store
 engine's port registers should see their clock at about the same time.
 
@@ -205,12 +210,12 @@ each macro, and the grid is fed from the seven M9 straps across the die.
 Block power
 ~~~~~~~~~~~
 
-The sign-off command's power check of the release 1.1 layout gives 328.25 mW,
-as the release layout of 1.0 did, since the timing ECO changed six cells. The
-table gives it by group from the command's table of instance power, and beside
-it the same run with each register file at the specification's 1.5 mW and
-nothing else (``make power-figures``, ``scripts/power_groups.py``). The clock
-tree, the registers and the logic do not depend on the register files' figure.
+The sign-off command's power check of the release 1.1 layout gives 328.25 mW.
+The table gives it by group from the command's table of instance power, and
+beside it the same run with each register file at the specification's 1.5 mW
+and nothing else (``make power-figures``, ``scripts/power_groups.py``). The
+clock tree, the registers and the logic do not depend on the register files'
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -252,13 +257,15 @@ can replace the other once a model confirms that.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The release run of commit 921637a gives a worst static drop of 12.9 mV
-(1.84%) on ``VDD`` and 17.8 mV (2.54%) on ``VSS``, against 21 mV. On R1 the
-worst points were an input buffer by the east edge (``VDD``) and the register
-file ``u_bank[6].u_sram1`` (``VSS``), at 1.83% and 2.54%. The pictures show the worst drop of
-each 0.5 um square of the die, from dark blue (none) through green and yellow
-to red at the 21 mV limit, with the shelves' register files as grey columns
-(``scripts/ir_map.py``):
+Release 1.0's release run (commit 921637a) gives a worst static drop of
+12.9 mV (1.84%) on ``VDD`` and 17.8 mV (2.54%) on ``VSS``, against 21 mV.
+Release 1.1's timing ECO resized six cells and left the block's power at
+328.25 mW, so these figures hold for release 1.1 too. Its release run passed
+the same check. On R1 the worst points were an input buffer by the east edge
+(``VDD``) and the register file ``u_bank[6].u_sram1`` (``VSS``), at 1.83% and
+2.54%. The pictures show the worst drop of each 0.5 um square of the die,
+from dark blue (none) through green and yellow to red at the 21 mV limit,
+with the shelves' register files as grey columns (``scripts/ir_map.py``):
 
 .. image:: ../runs/images/ir_vdd.png
    :width: 30%
@@ -290,10 +297,13 @@ The minimum reset lengths are in *Interface*, section *Clocks and resets*.
 Deliverables
 ------------
 
-The views are those of the layout after the timing ECO, which is the one that
-is signed off. ``make handoff`` runs the ECO and then writes them into
-``build/handoff/``; ``make handoff-views`` writes them again from the ECO's
-results as they stand.
+The views are those of the release 1.1 layout, the one that is signed off.
+In a checkout of a2f13e6 with an empty ``build/``, ``make handoff`` rebuilds
+the release 1.0 layout, runs release 1.1's timing ECO on it and writes the
+views into ``build/handoff/``. ``make handoff-views`` writes them again from
+the timing ECO's results as they stand. Both read the release's constraints,
+which ``make eco-constraints`` writes into ``build/eco/constraints/`` by
+applying ``eco/constraints.patch`` to a copy of ``constraints/``.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +336,8 @@ results as they stand.
        the budgets' reference register at the corner written into the port
        delays
      - ``make handoff``, ``build/handoff/pixel_packer_MODE_CORNER.sdc``,
-       written by ``scripts/handoff_sdc.tcl`` from ``constraints/``
+       written by ``scripts/handoff_sdc.tcl`` from the release's patched copy
+       of the constraints in ``build/eco/constraints/``
    * - Pin table
      - every signal pin of the routed layout with its direction, edge,
        group, layer, centre in um and place along its edge, beside its
@@ -370,8 +381,9 @@ A few things to know when using them:
   loaded, on that corner's extracted parasitics. With both corners loaded
   the fast view would take the slow corner's clock to output and hide hold
   misses at the top.
-* The timing views come from the flow's constraints, which are the ``func``
-  mode's with ``scan_en`` left free and its setup not timed, so they hold the
+* The timing views come from the release's ``func`` constraints with the
+  case analysis on ``scan_en`` and the input drivers left out. They carry
+  ``scan_en``'s setup and hold checks for the ``shift`` mode and hold the
   scan paths at the core clock as well. The block's 5% derates (10% on the
   register files) are inside every arc, checks and delays alike, so the top
   should not derate the block's arcs again. *Timing views at the top* below
@@ -388,25 +400,21 @@ A few things to know when using them:
   an output delay can be negative. These are the arrivals from which the
   mode's own constraints launch an input and at which they capture an
   output. They are measured by ``flow/handoff_arrival.tcl`` on the hand-off
-  parasitics in ``make handoff-views``, are the same in both modes, and for
-  the release layout are the figures in the table under *Timing views at the
-  top*. The files set propagated clocks.
+  parasitics in ``make handoff-views`` and are the same in both modes. The
+  files set propagated clocks.
 * Timed on the flat block (hand-off netlist and SPEF) in the router's
   timer, an SDC file gives no port more slack than the mode's own
-  constraints do. Inputs read the same slack within 0.01 ps. Outputs read
-  less by the credit for the clock path that the launching register shares
-  with the reference register, which the mode's own constraints get because
-  they name that register, and which plain SDC cannot carry (its size is
-  given under *Timing views at the top*). OpenROAD, in which the sign-off
-  command times the block, counts the outputs' maximum delays more kindly
-  still, as described there. In the release layout, ``tls_rsp_data[227]``
-  and ``tls_rsp_data[185]`` therefore read -3.22 and -0.37 ps of setup slack
-  under the slow ``func`` SDC file, against 12.85 and 15.70 ps under the
-  mode's own constraints (``make handoff-compare``,
-  ``handoff_summary.txt``). These are the two bits that also miss at a top.
-  ``make handoff-compare`` times the flat block under each SDC file and
-  fails if any port reads more than 2 ps more slack than under the mode's
-  own constraints.
+  constraints do. In release 1.1 no check in either mode or corner reads
+  more than 0.01 ps more. Outputs read less by the credit for the clock path
+  that the launching register shares with the reference register, which the
+  mode's own constraints get because they name that register, and which
+  plain SDC cannot carry (its size is given under *Timing views at the
+  top*). OpenROAD, in which the sign-off command times the block, counts the
+  outputs' maximum delays more kindly still, as described there. The least
+  slack at the block under a hand-off SDC file is 7.06 ps
+  (``tls_rsp_data[185]``, slow, ``func``). ``make handoff-compare`` times the
+  flat block under each SDC file and fails if any port reads more than 2 ps
+  more slack than under the mode's own constraints (``handoff_summary.txt``).
 
 Timing views at the top
 -----------------------
@@ -443,8 +451,10 @@ came out the same.
        them
      - the reset bound in the table below
    * - ``scan_en``
-     - hold checks only, since the flow's constraints do not time its setup
-     - held by case analysis in both modes
+     - setup and hold checks against each clock that captures it, as for a
+       data input, since the views are written with it free
+     - held at 0 by case analysis in ``func``, and timed with the shift
+       budget in ``shift``
    * - Outputs
      - clock-to-output arcs, early and late, over the clock pin's slew and the
        load
@@ -454,7 +464,7 @@ The budgets count from the mean clock arrival at the block's registers,
 which lies inside the view. A top gives its input and output delays from the
 arrival at the block's reference register (the register whose arrival is
 nearest the mean), counted from the clock edge at the block's clock port with
-the specification's driver on it. The release layout gives these figures
+the specification's driver on it. The release 1.0 layout gave these figures
 (``make handoff-compare``, ``arrival_*.tcl``):
 
 .. list-table::
@@ -476,10 +486,13 @@ the specification's driver on it. The release layout gives these figures
      - 74.8 ps
      - 86.1 ps
 
-An input's maximum delay adds the budget to the late figure and its minimum
-delay is the early one. An output's maximum delay counts from the early
-figure and its minimum from the late one, as
-``tests/cases/handoff_top_func.sdc`` does.
+In release 1.1 the register nearest the mean is another register of the
+write port, whose late arrival at the slow corner is 1.3 ps earlier. ``make
+handoff-compare`` writes the release's own figures into
+``build/backend/handoff_compare/arrival_CORNER_MODE.tcl``. An input's maximum
+delay adds the budget to the late figure and its minimum delay is the early
+one. An output's maximum delay counts from the early figure and its minimum
+from the late one, as ``tests/cases/handoff_top_func.sdc`` does.
 
 Some bounds of the block's constraints cannot be carried by Liberty. The
 router leaves exceptions with ``-through`` or ``-to`` out of the view, and a
@@ -507,8 +520,10 @@ block's clock latency inside it. These are all of them:
        The 500 ps bound applied to the view reads 67 to 104 ps too much
        slack, because the view's check holds the clock latency to the first
        stage.
-   * - ``set_max_delay -ignore_clock_latency -from ring_clk -to core_clk``
-       and the reverse, with ``set_false_path -hold`` both ways
+   * - ``set_max_delay -ignore_clock_latency`` from the ring stop's crossing
+       registers to ``core_clk`` and from the configuration registers'
+       crossing registers to ``ring_clk``, with ``set_false_path -hold`` on
+       the same paths
      - the register ring handshake between the ring stop and the
        configuration registers, inside the block
      - 769 ps, one core cycle, in both modes
@@ -517,35 +532,58 @@ block's clock latency inside it. These are all of them:
      - nothing: apart from the resets and ``scan_en``, no port reaches
        registers of both clocks, so these bounds are met in the block's own
        sign-off and never reach the top
-   * - ``set_case_analysis`` on ``scan_en``
-     - every path through it
-     - 0 in ``func``, 1 in ``shift``
-     - the scan enable is a static mode pin
-     - holds it the same way. Its setup is timed in neither mode, nor in the
-       view, so a top that switches it while the clocks run must bound it
-       itself.
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - every path through it, in ``func``
+     - 0
+     - the chip ties the scan enable low outside test
+     - holds it at 0 in ``func``. In ``shift`` the top times it with the
+       shift budget against the view's checks, as the block's own ``shift``
+       mode does.
 
 The port budgets' own ``-reference_pin`` is a third thing the view cannot
 carry. The flat block credits the part of the clock path that each output's
 launch register shares with the reference register (clock reconvergence
 pessimism removal), which no top can see, since the neighbour's register
 shares no clock path inside the block. At a top, the outputs therefore read
-that credit worse than the flat block in the router's timer: 9.8 to 31.6 ps
-at the slow corner and 5.5 to 29.0 ps at the fast one. OpenROAD, in which the
-sign-off command times the block, counts an output's maximum delay from the
-reference register's late arrival instead and gives no credit, so there the
-flat outputs of R1 read 18.5 to 44.9 ps better than at the top (slow
-corner). At a top, ``tls_rsp_data[227]`` and ``tls_rsp_data[185]`` miss their
-setup budget by 3.72 and 0.47 ps at the slow corner in ``func`` in the
-release layout (2.38 and 0.66 ps in R1), which the block's sign-off does not
-show, so at a top those two bits leave the load/store engine up to 3.7 ps
-less than the 390 ps of the north tile port.
+that credit worse than the flat block in the router's timer. In release 1.1
+it is 9.8 to 29.3 ps at the slow corner and up to 23.2 ps at the fast one.
+OpenROAD, in which the sign-off command times the block, counts an output's
+maximum delay from the reference register's late arrival instead and gives
+no credit, so there the flat outputs of R1 read 18.5 to 44.9 ps better than
+at the top (slow corner).
+
+Release 1.1's timing ECO sized the drivers of six ``tls_rsp_data`` outputs
+against budgets counted as a top counts them, so every port meets its budget
+at a top timed from the views, at both corners and in both modes. The least
+slacks at such a top (``make handoff-compare`` in CI of a2f13e6 and in the
+release run's checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Least slack
+     - Port and corner
+   * - Output setup
+     - 6.95 ps
+     - ``tls_rsp_data[185]``, slow, ``func``
+   * - Input setup
+     - 32.02 ps
+     - ``tls_req_data[221]``, slow, ``func``
+   * - Output hold
+     - 24.45 ps
+     - fast
+   * - Input hold
+     - 9.97 ps
+     - fast
 
 The top times scan shift with the same view, under the ``shift`` mode's
 constraints at its own ports (both clocks at 10 ns, 40% budgets, ``scan_en``
-at 1). Case analysis on ``scan_en`` does not reach inside the view, whose
-arcs hold the functional and the scan paths alike, so a shift-mode view is
-not needed. Its hold checks are those of the functional mode.
+timed with the shift budget). Case analysis on ``scan_en`` in ``func`` does
+not reach inside the view, whose arcs hold the functional and the scan paths
+alike, so a shift-mode view is not needed. In ``shift`` every setup slack at
+the top is over 3.7 ns, ``scan_en``'s among them, and the hold checks are
+those of the functional mode.
 
 ``make handoff-compare`` times a top that instantiates the view, with the
 budgets, drivers and loads of each mode at its ports, against the flat block
@@ -556,24 +594,29 @@ the output credit above and the reset bounds, every port agrees within 2 ps,
 except inputs whose wire inside the block is long (6 to 20 fF, at
 ``quad_desc`` and ``wb_data`` mostly). Liberty gives that wire to the top as a
 lumped capacitance, so the top's driver sees the whole of it and the pin
-another slew, and in the release layout 130 such inputs at the slow corner
-and 183 at the fast one read up to 7.2 ps worse at setup and 7.2 ps better
-at hold. The setup of ``quad_valid[0]`` and ``quad_valid[1]`` reads 3.4 ps
-better at the slow
-corner, for a cause not found (``flow/handoff_listed.txt``). The clock tree
-arcs agree with the flat block's register arrivals within 0.2 ps.
+another slew, and in the release 1.0 layout 130 such inputs at the slow
+corner and 183 at the fast one read up to 7.2 ps worse at setup and 7.2 ps
+better at hold. The setup of ``quad_valid[0]`` and ``quad_valid[1]`` read
+3.4 ps better at the slow corner there, for a cause not found
+(``flow/handoff_listed.txt``). The clock tree arcs agree with the flat
+block's register arrivals within 0.2 ps. In release 1.1, 3,659 of the 6,870
+checks at the slow corner in ``func`` agree within 2 ps, and every other
+check has one of the causes above.
 
 Status
 ------
 
 .. admonition:: Signed off
 
-   The RTL is frozen at commit f4d9ab5. Release 1.0 is commit 921637a, whose
-   whole sign-off with the release bars, from a clean checkout, gave SIGNOFF
-   PASS. The run records in ``runs/`` and the README's *Release 1.0* give the
-   runs behind these views. The register files' timing, and the block's
-   power and IR drop, are estimates, because the SRAMs have only a typical
-   timing view and no power model. One mutant of the testbench's second draw
-   survives and is equivalent at the ports, and two ``tls_rsp_data`` bits
-   miss their setup budget at a top by up to 3.72 ps (*Timing views at the
-   top*), as ``signoff/pending`` explains.
+   Release 1.1 is commit a2f13e6, with the RTL frozen at commit f4d9ab5. Its
+   whole sign-off with the release bars, from a clean checkout with an empty
+   ``build/``, gave SIGNOFF PASS with 30 checks passed, and the project's own
+   checks passed after it. The README's *Release 1.1* and the run record
+   *Release 1.1: a timing ECO on the release layout* give the runs behind
+   these views. The register files' timing, and the block's power and IR
+   drop, are estimates, because the SRAMs have only a typical timing view and
+   no power model. One mutant of the testbench's second draw survives and is
+   equivalent at the ports, as ``signoff/pending`` of a2f13e6 explains. The
+   head of the repository holds a newer layout, with the window's free-entry
+   allocation, that has not been signed off or handed off, so these notes
+   describe release 1.1.
