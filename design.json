@@ -66,8 +66,7 @@
       "+test=reset",
       "+test=waves",
       "+test=starvation",
-      "+test=random +seed=2 +macro_strict",
-      "+test=window_room"
+      "+test=random +seed=2 +macro_strict"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,9 +55,7 @@ module pixel_packer_tb #(
   logic [32:0] scan_in = '0;
   logic [32:0] scan_out;
 
-  pixel_packer #(
-    .BEAT_QUADS(L)
-  ) dut (
+  pixel_packer dut (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
     .core_rst_n(core_rst_n),

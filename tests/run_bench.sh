@@ -38,6 +38,24 @@ fi
 
 mkdir -p "$build"
 sed "s#^rtl/#$rtl/#" "$files" > "$build/files.f"
+
+# The block is instantiated with its own default beat size, which a copy of
+# its top module sets for another size
+if [ "$beat_quads" != 4 ]; then
+  sed "s/parameter  int BEAT_QUADS = 4,/parameter  int BEAT_QUADS = $beat_quads,/" \
+    "$rtl/pixel_packer.sv" > "$build/pixel_packer.sv"
+  if ! grep -q "parameter  int BEAT_QUADS = $beat_quads," "$build/pixel_packer.sv"; then
+    echo "build failed: no BEAT_QUADS default to set in $rtl/pixel_packer.sv"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+  sed -i "s#^$rtl/pixel_packer.sv\$#$build/pixel_packer.sv#" "$build/files.f"
+  if ! grep -qx "$build/pixel_packer.sv" "$build/files.f"; then
+    echo "build failed: $rtl/pixel_packer.sv is not in $files"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+fi
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module pixel_packer_tb -GL="$beat_quads" -f "$build/files.f" \
     --Mdir "$build/obj" -o pixel_packer_tb > "$build/build.log" 2>&1; then
