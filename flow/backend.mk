@@ -51,19 +51,26 @@ eco: final
 CHECK_CLOCK_TREE = $(PYTHON) scripts/check_clock_tree.py --sdc $(FLOW_SOURCE_SDC) \
   $(addprefix --lef ,$(LAYOUT_LEFS)) --lib-dir $(KIT_LIB_DIR) --macro-lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib \
   --clock core_clk --clock ring_clk --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) \
-  --threads 1 --jobs 3
+  --threads 1 --jobs 3 --pending signoff/pending
 
 check-clock-tree:
 	$(CHECK_CLOCK_TREE) --def $(FLOW_SIGNED_RESULTS)/6_final.def --spef $(FLOW_SIGNED_RESULTS)/6_final.spef \
 	  --work $(BACKEND_CHECKS)/clock_tree
 
-# The check must refuse a layout whose clock trunk starts with a slow delay cell
+# The check must refuse a layout whose clock trunk starts with a slow delay
+# cell, and a miss over the figure that its open item lists
 check-clock-tree-bad:
 	mkdir -p $(BACKEND_CHECKS)/clock_tree_bad
 	$(PYTHON) tests/cases/slow_clock_trunk.py $(FLOW_SIGNED_RESULTS)/6_final.def $(BACKEND_CHECKS)/clock_tree_bad/slow_trunk.def
 	! $(CHECK_CLOCK_TREE) --def $(BACKEND_CHECKS)/clock_tree_bad/slow_trunk.def --spef $(FLOW_SIGNED_RESULTS)/6_final.spef \
 	  --work $(BACKEND_CHECKS)/clock_tree_bad > $(BACKEND_CHECKS)/clock_tree_bad/check.log
 	grep -q '^FAIL core_clk SS: insertion over' $(BACKEND_CHECKS)/clock_tree_bad/check.log
+	sed 's/^\(clock_tree_insertion_core_clk_SS  *\)[0-9.]* ps/\1380.5 ps/' signoff/pending > $(BACKEND_CHECKS)/clock_tree_bad/pending_low
+	grep -q '^clock_tree_insertion_core_clk_SS  *380.5 ps' $(BACKEND_CHECKS)/clock_tree_bad/pending_low
+	! $(CHECK_CLOCK_TREE) --def $(FLOW_SIGNED_RESULTS)/6_final.def --spef $(FLOW_SIGNED_RESULTS)/6_final.spef \
+	  --work $(BACKEND_CHECKS)/clock_tree_bad/listed_low --pending $(BACKEND_CHECKS)/clock_tree_bad/pending_low \
+	  > $(BACKEND_CHECKS)/clock_tree_bad/listed_low.log
+	grep -q '^FAIL core_clk SS: insertion over' $(BACKEND_CHECKS)/clock_tree_bad/listed_low.log
 
 check-vt-share:
 	$(PYTHON) scripts/check_vt_share.py --cap-pct $(SLVT_CAP_PCT) $(FLOW_SIGNED_RESULTS)/6_final.def

@@ -79,6 +79,20 @@ def measure(args, corner, libraries, work):
     return corner, rows, None
 
 
+def listed_bounds(path):
+    """Open items of the form 'clock_tree_KIND_CLOCK_CORNER  FIGURE ps ...', by key."""
+    bounds = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields or line.startswith("#") or not fields[0].startswith("clock_tree_"):
+                continue
+            if len(fields) < 3 or fields[2] != "ps":
+                raise ValueError(f"{path}: open item {fields[0]} does not start with a figure in ps")
+            bounds[fields[0]] = float(fields[1])
+    return bounds
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -95,12 +109,18 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="corners run side by side")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each corner")
     parser.add_argument("--work", help="folder for the sessions' logs")
+    parser.add_argument("--pending", required=True, help="open items; a miss up to a listed figure is open, not failed")
     args = parser.parse_args()
 
-    inputs = [args.def_file, args.spef, args.sdc, args.lib_dir, MEASURE_TCL] + args.lef + args.macro_lib
+    inputs = [args.def_file, args.spef, args.sdc, args.lib_dir, MEASURE_TCL, args.pending] + args.lef + args.macro_lib
     missing = [path for path in inputs if not os.path.exists(path)]
     if missing:
         print("ERROR: missing input: " + ", ".join(missing))
+        return 2
+    try:
+        bounds = listed_bounds(args.pending)
+    except ValueError as error:
+        print(f"ERROR: {error}")
         return 2
     args.def_file = os.path.abspath(args.def_file)
     args.spef = os.path.abspath(args.spef)
@@ -115,6 +135,17 @@ def main():
         results = list(pool.map(lambda corner: measure(args, corner, libraries[corner], work), CORNERS))
 
     failures = []
+    opened = []
+    used = set()
+
+    def judge(kind, clock, corner, value, text):
+        key = f"clock_tree_{kind}_{clock}_{corner}"
+        if key in bounds and value <= bounds[key]:
+            used.add(key)
+            opened.append(f"{clock} {corner}: {text} ({value:.1f} ps, listed as {key} up to {bounds[key]:g} ps)")
+            return None
+        return text
+
     print(f"{'Clock':<10} {'Corner':<6} {'Sinks':>7} {'Insertion ps':>13} {'Skew ps':>8}  Result")
     for corner, rows, error in results:
         if error:
@@ -130,21 +161,28 @@ def main():
                 misses.append("no sinks")
             if row["unreached"]:
                 misses.append(f"{row['unreached']} sinks without a clock arrival")
+            listed = []
             if row["insertion"] > args.insertion_ps:
-                misses.append(f"insertion over {args.insertion_ps:g} ps at {row['latest']}")
+                text = f"insertion over {args.insertion_ps:g} ps at {row['latest']}"
+                (misses if judge("insertion", clock, corner, row["insertion"], text) else listed).append(text)
             if row["skew"] > args.skew_ps:
-                misses.append(f"skew over {args.skew_ps:g} ps, {row['latest']} to {row['earliest']}")
-            result = "MISS " + "; ".join(misses) if misses else "ok"
+                text = f"skew over {args.skew_ps:g} ps, {row['latest']} to {row['earliest']}"
+                (misses if judge("skew", clock, corner, row["skew"], text) else listed).append(text)
+            result = "MISS " + "; ".join(misses) if misses else ("OPEN " + "; ".join(listed) if listed else "ok")
             print(
                 f"{clock:<10} {corner:<6} {row['sinks']:>7} {row['insertion']:>13.1f} {row['skew']:>8.1f}  {result}"
             )
             failures.extend(f"{clock} {corner}: {miss}" for miss in misses)
     print(f"Logs in {work}")
+    for key in sorted(set(bounds) - used):
+        failures.append(f"open item {key} is listed, but nothing misses under it")
+    for item in opened:
+        print(f"OPEN {item}")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
         return 1
-    print("PASS")
+    print("PASS, with open items listed" if opened else "PASS")
     return 0
 
 
