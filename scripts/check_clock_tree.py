@@ -175,7 +175,7 @@ def main():
             failures.extend(f"{clock} {corner}: {miss}" for miss in misses)
     print(f"Logs in {work}")
     for key in sorted(set(bounds) - used):
-        failures.append(f"open item {key} is listed, but nothing misses under it")
+        failures.append(f"open item {key} is listed, but no miss lies within its figure")
     for item in opened:
         print(f"OPEN {item}")
     if failures:
