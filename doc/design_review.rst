@@ -221,7 +221,11 @@ These findings come from that work, not from a review of the plan, and each
 has its test or run like the rows above. Rows C-10 to C-16 are faults of
 release 1.0's hand-off and release run, read as an integrator would read
 them, which release 1.1 repairs by a timing ECO (run record *Release 1.1: a
-timing ECO on the release layout*).
+timing ECO on the release layout*). Rows C-17 to C-19 came after release
+1.1 and are mended by an RTL change, a constraint change and the locked
+limits, with a new layout (run record *Free window allocation and shift-mode
+hold on the ring crossing*). The RTL change alters the window's
+organization, so it had its own review, row W-1.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +396,53 @@ timing ECO on the release layout*).
      - Block power both ways from one run, and which figure to plan with.
      - ``power``, ``make power-figures``
      - run; 328.25 mW and 99.45 mW
+   * - C-17
+     - Window refuses quads with 28 entries empty
+     - The quad of rank r always went to column (pointer + r) mod 8, so with
+       eight quads a cycle slot 0 landed in one column every cycle. Four
+       quads blocked behind held write-backs filled it, and ``quad_ready``,
+       which needed room in every column, stayed low for the whole round
+       trip with 4 quads held.
+     - serious
+     - Quads go into the lowest free entries, and ``quad_ready`` is high
+       while at most 24 quads are held (*Interface*, "Quad input").
+     - ``test=window_room`` at L = 4 and 8; the exact ``quad_ready`` check
+       in every run
+     - run; fails on the old RTL (0 quads taken in 150 cycles), passes now
+       at both L, 13 of 13 runs at each L
+   * - C-18
+     - Shift mode did not time hold on the ring crossing
+     - In the shift mode both clocks come from the tester's one clock, and
+       a capture edge can change the ring stop's request, address and data
+       while 145 core flops behind them capture. Hold there was
+       false-pathed, and the flow's hold repair never saw it.
+     - serious
+     - The shift mode times hold on those paths, the flow repairs them,
+       and the setup bound of one core cycle stays.
+     - ``slack`` in the shift mode at SS, TT and FF
+     - run; least hold +0.015 ps at FF on ``core_read_data[14]`` (sign-off
+       run P1 on the layout of 277b028)
+   * - C-19
+     - Planned size twice the estimate
+     - The locked limits had 164,000 planned cells, so the size check
+       passed up to 246,000.
+     - minor
+     - The locked limits plan 82,000 cells, a bar of 123,000.
+     - ``size``
+     - run; 112,450 cells, at most 123,000 (sign-off run P1)
+   * - W-1
+     - Review of the window's free allocation
+     - Cases worked through the new window: overflow or two quads in one
+       entry, age of quads written at one edge, same-position order with
+       several quads at a position in one cycle, a quad arriving while the
+       tail at its position is picked, a predecessor's entry reused, core
+       reset in mid-traffic, the tail flag, the ``quad_ready`` count, and
+       unknowns from the registers without reset.
+     - none shown
+     - No fault was shown. The registers without reset (tail and
+       predecessor) reach nothing but through terms with ``waiting`` or
+       the same-position flag, which reset.
+     - bench at L = 4 and 8, ``random`` with seeds 3 to 5, and a stress
+       run of 12 phases on one to three positions with tile requests and
+       core resets, seeds 1 to 7, outside the repository
+     - run; all pass

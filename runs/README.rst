@@ -260,6 +260,26 @@ that decided something is named in the last column.
      - 0
      - 18,685 (sign-off); 6 cells resized, none added, removed or moved, 48 nets rerouted
      - *Release 1.1*
+   * - Window with free allocation, first layout
+     - 79a346c (flow 97b5da6)
+     - placement, clock tree (stopped)
+     - -146.2 (flow, placed; the crossing bounds dropped)
+     - -39.1 (flow, placed)
+     - not run
+     - not run
+     - not run
+     - 25,677 at synthesis
+     - *Free window allocation*
+   * - Window with free allocation
+     - 79a346c (flow 277b028)
+     - ECO, GDS; sign-off P1 (22 checks, no audits, no DRC deck): 22 passed, ``design`` failed on the bench
+     - +6.3 placed; +8.5 routed (flow); sign-off +4.56
+     - 0 (flow)
+     - +24.5 SS, +10.2 FF (flow); sign-off +0.015 (shift, FF)
+     - 213 tracks over on 206 gcell edges at the first global route
+     - 0
+     - 20,737 (sign-off)
+     - *Free window allocation*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a plain
 whole run ends, or for some checks by ``signoff run --only ... --record``. The
