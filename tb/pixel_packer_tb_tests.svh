@@ -185,6 +185,123 @@ task automatic spend_credits(logic [4:0] row, int state, int primitive_base);
     fail($sformatf("%0d credits left after %0d lone quads", credits_total - m_beats, sent));
 endtask
 
+// Wait until the quad at place seq of arrival order has been picked
+task automatic wait_seq_picked(int seq, int limit);
+  repeat (limit) begin
+    if (seq < q.size() && q[seq].beat >= 0)
+      return;
+    @(tick_done);
+  end
+  fail($sformatf("quad %0d not delivered", seq));
+endtask
+
+// One credit, sent in the next cycle
+task automatic grant_credit();
+  if (credit_owed == 0)
+    fail("no credit owed to grant");
+  credit_hold = 1'b0;
+  @(tick_done);
+  credit_hold = 1'b1;
+endtask
+
+// Same-state bit of one window pair, set as entry second is written from
+// pin slot `slot` while entry first waits. The window is filled in entry order
+// with the holes (entries 0 to slot - 1, one state), older fillers behind the
+// holes' positions, entry first and younger fillers of a third state. One
+// credit at a time picks the holes alone and keeps the holes' write-backs, so
+// the next quads go to the holes and to entry second. The wave then opens on
+// entry first, and takes entry second in its first beat exactly when the two
+// share a state.
+task automatic same_state_pair(int first, int second, int slot, bit same, int primitive_base);
+  localparam int HOLE_STATE = 30;
+  localparam int FIRST_STATE = 31;
+  localparam int OTHER_STATE = 32;
+  localparam int FILLER_STATE = 33;
+  int used[8];
+  logic [9:0] hole_position[8];
+  logic [47:0] descs[$];
+  int base;
+  int credits_given;
+  bit holes_picked;
+
+  // Credits used up, with quads of one state in row 31
+  credit_hold = 1'b1;
+  wait_cycles(8);
+  while (credits_total - m_beats > 0) begin
+    base = q.size();
+    send_quads_at(cycle + 2, '{quad(base % 8, 31, 20, primitive_base + 60)});
+    wait_seq_picked(base, 40);
+    wait_cycles(8);
+  end
+
+  // Entries 0 to second - 1
+  foreach (used[bank])
+    used[bank] = 0;
+  shader_hold = 1'b1;
+  base = q.size();
+  for (int entry = 0; entry < second; entry++) begin
+    logic [9:0] position;
+    int state;
+    int bank;
+    if (entry < slot) begin
+      bank = (entry + 2) % 8;
+      hole_position[entry] = position_in_bank(bank, used[bank]++);
+      position = hole_position[entry];
+      state = HOLE_STATE;
+    end else if (entry < first) begin
+      position = hole_position[(entry - slot) % slot];
+      state = FILLER_STATE;
+    end else if (entry == first) begin
+      position = position_in_bank(0, used[0]++);
+      state = FIRST_STATE;
+    end else begin
+      bank = entry % 8;
+      position = position_in_bank(bank, used[bank]++);
+      state = FILLER_STATE;
+    end
+    offer_q.push_back(make_desc(position, 4'hf, state[9:0], 24'(primitive_base + entry)));
+  end
+  quad_mode = 1;
+  wait_cycles(8);
+  if (offer_q.size() != 0 || q.size() != base + second)
+    fail("pair fill not taken in while the credits were held");
+
+  // Holes picked, one credit at a time
+  credits_given = 0;
+  holes_picked = 1'b0;
+  while (!holes_picked && credits_given < 8) begin
+    grant_credit();
+    credits_given++;
+    wait_cycles(10);
+    holes_picked = 1'b1;
+    for (int entry = 0; entry < slot; entry++)
+      if (q[base + entry].beat < 0)
+        holes_picked = 1'b0;
+  end
+  if (!holes_picked || credits_total - m_beats != 0 || q[base + first].beat >= 0)
+    fail($sformatf("pair (%0d, %0d): the holes were not picked alone", first, second));
+
+  // The holes refilled and entry second written from its slot
+  for (int index = 0; index < slot; index++)
+    descs.push_back(make_desc(hole_position[index], 4'hf, FILLER_STATE, 24'(primitive_base + 40 + index)));
+  descs.push_back(make_desc(position_in_bank(1, used[1]++), 4'hf, same ? FIRST_STATE : OTHER_STATE,
+                            24'(primitive_base + 40 + slot)));
+  send_quads_at(cycle + 2, descs);
+  wait_cycles(4);
+
+  credit_hold = 1'b0;
+  wait_cycles(30);
+  if (q[base + first].beat < 0 || (q[base + second + slot].beat == q[base + first].beat) != same) begin
+    string outcome;
+    outcome = same ? "missing from" : "taken into";
+    fail($sformatf("pair (%0d, %0d) from slot %0d: entry %0d %s the first beat of entry %0d's wave",
+                   first, second, slot, second, outcome, first));
+  end
+  shader_hold = 1'b0;
+  release_held(0);
+  wait_drain(3000);
+endtask
+
 // Closing rules and timeouts
 task automatic test_close();
   logged_t found[$];
@@ -375,6 +492,24 @@ task automatic test_close();
     credit_hold = 1'b0;
     wait_drain(600);
   end
+  check_counters("after the full-window rounds of a younger group");
+
+  // Same-state bits of window pairs set from a pin slot above 0: pair (1, 20)
+  // from slot 1 in both senses, then every pair of entry 1 and every pair of
+  // entry 20 whose held quads fit, from a slot that moves with the pair
+  max_cycles = cycle + 60000;
+  same_state_pair(1, 20, 1, 1'b0, 8000);
+  same_state_pair(1, 20, 1, 1'b1, 8100);
+  for (int second = 2; second < WINDOW_ENTRIES; second++)
+    for (int first = 1; first < second; first++) begin
+      int low;
+      int high;
+      low = (second - READY_HELD_LIMIT > 1) ? second - READY_HELD_LIMIT : 1;
+      high = (first < 7) ? first : 7;
+      if ((first == 1 || second == 20) && low <= high)
+        same_state_pair(first, second, low + (first + second) % (high - low + 1), (first + second) % 2 == 1,
+                        8200 + 100 * (WINDOW_ENTRIES * first + second));
+    end
   check_counters("after the closing tests");
 endtask
 
