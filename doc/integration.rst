@@ -619,4 +619,10 @@ Status
    equivalent at the ports, as ``signoff/pending`` of a2f13e6 explains. The
    head of the repository holds a newer layout, with the window's free-entry
    allocation, that has not been signed off or handed off, so these notes
-   describe release 1.1.
+   describe release 1.1. Two faults of release 1.1 are known
+   (*Design review*, C-17 and C-18). Its window can hold ``quad_ready`` low
+   with as few as four quads held, when those quads are blocked behind
+   write-backs and sit in one of its eight columns of four, so the rasterizer
+   then waits for those write-backs. Its shift mode does not time hold on the
+   ring stop's crossing paths into the core, so a capture pattern through
+   them is unverified.
