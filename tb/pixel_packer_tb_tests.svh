@@ -1133,6 +1133,7 @@ task automatic test_ring();
   logic [31:0] responses[$];
   logic [15:0] value;
   treq_t request;
+  real core_period;
   max_cycles = 14000;
   shader_depth = 16;
   shader_delay_min = 5;
@@ -1247,6 +1248,26 @@ task automatic test_ring();
   ring_send(flit(4'd15, 4'd15, 8'hff, 16'hffff));
   repeat (16) @(ring_tick_done);
   reg_expect(REG_TIMEOUT, 16'd32, "TIMEOUT after forwarded writes");
+
+  // Write data held while the access crosses
+  // At the nominal clocks the core takes a write before the next ring edge, so
+  // we slow the core clock to let later flits pass the stop during the crossing.
+  core_period = period_ns;
+  period_ns = 12.0;
+  repeat (2) @(tick_done);
+  tmo_hi = 45;
+  @(ring_tick_done);
+  ring_send(flit(OP_WRITE, 4'd0, REG_TIMEOUT, 16'd45));
+  ring_send(flit(OP_READ, 4'd1, 8'h10, 16'ha5a5));
+  ring_send(flit(OP_WRITE, 4'd3, REG_TIMEOUT, 16'h5a5a));
+  ring_send(flit(OP_WRITE, 4'd0, REG_TIMEOUT, 16'd46));
+  ring_send(flit(OP_DONE, 4'd0, REG_TIMEOUT, 16'h3c3c));
+  ring_send(flit(OP_WRITE, 4'd0, REG_TIMEOUT, 16'd47));
+  repeat (30) @(ring_tick_done);
+  period_ns = core_period;
+  repeat (2) @(tick_done);
+  reg_expect(REG_TIMEOUT, 16'd45, "TIMEOUT after a write followed by other flits");
+  set_timeout(32);
 
   // IN_RESET while the core is in reset, and the write is not applied after it
   @(tick_done);
