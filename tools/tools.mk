@@ -78,7 +78,7 @@ equivalence-broken: $(SYNTH_DIR)/pixel_packer.v
 
 # Final netlist against the RTL, in functional mode: scan_en held low and the
 # scan outputs, which the stitching rewired, left out of both designs
-FINAL_NETLIST ?= build/flow/results/asap7/pixel_packer/eco/6_final.v
+FINAL_NETLIST ?= build/flow/results/asap7/pixel_packer/timing_eco/6_final.v
 # Stages of the synthesis that the layout started from
 FINAL_STAGES ?= $(SYNTH_DIR)/stages
 
