@@ -100,7 +100,7 @@ OWN_CHECKS := four-state four-state-netlist check-place scan-shift-check check-c
 # a plain run records.
 SIGNOFF_BARS ?=
 
-signoff: eco
+signoff: timing-eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(SIGNOFF_BARS),$(SIGNOFF_BARS),--record) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -6,9 +6,11 @@
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/pixel_packer/eco
 FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/pixel_packer/eco
-# The layout that is signed off and handed off, the ECO's
-FLOW_SIGNED_RESULTS := $(FLOW_ECO_RESULTS)
-FLOW_SIGNED_REPORTS := $(FLOW_ECO_REPORTS)
+FLOW_TIMING_ECO_RESULTS := $(FLOW_WORK)/results/asap7/pixel_packer/timing_eco
+FLOW_TIMING_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/pixel_packer/timing_eco
+# The layout that is signed off and handed off, the timing ECO's
+FLOW_SIGNED_RESULTS := $(FLOW_TIMING_ECO_RESULTS)
+FLOW_SIGNED_REPORTS := $(FLOW_TIMING_ECO_REPORTS)
 BACKEND_CHECKS := $(abspath build/backend/checks)
 
 # The specification's clock and threshold limits
@@ -48,6 +50,44 @@ eco: final
 	done
 	$(STOCK_FLOW) FLOW_VARIANT=eco do-gds
 
+# Timing ECO on the ECO's layout, as the variant timing_eco with its own
+# final report and GDS. It repairs the port paths against the hand-off SDC's
+# budgets at the slow corner, which a top times from the views, and keeps the
+# clock tree, the logic but for sizes and buffers, and every other cell's
+# place. This layout is handed off and signed.
+# Slack kept in hand at the ports for the views' difference from the flat block
+ECO_SETUP_MARGIN := 8
+ECO_BUDGET_WRITER := scripts/handoff_sdc.tcl
+
+.PHONY: timing-eco timing-eco-run
+timing-eco: eco
+	$(MAKE) --no-print-directory timing-eco-run
+
+# From the ECO's layout as it stands, without running the earlier stages
+timing-eco-run:
+	rm -rf $(FLOW_TIMING_ECO_RESULTS) $(FLOW_TIMING_ECO_REPORTS)
+	mkdir -p $(FLOW_TIMING_ECO_RESULTS)
+	cp $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.odb
+	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.sdc
+	cp $(FLOW_ECO_RESULTS)/6_final.spef $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.spef
+	ln -s 6_eco_in.spef $(FLOW_TIMING_ECO_RESULTS)/pixel_packer_slow.spef
+	grep -v 'set_case_analysis.*scan_en' constraints/pixel_packer_func.sdc > $(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc
+	echo 'set_false_path -setup -from [get_ports scan_en]' >> $(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc
+	$(STOCK_FLOW) FLOW_VARIANT=eco CORNERS=slow HANDOFF_DIR=$(FLOW_TIMING_ECO_RESULTS) \
+	  HANDOFF_MODE_SDC=$(abspath constraints/pixel_packer_func.sdc) \
+	  HANDOFF_ARRIVAL=$(FLOW_TIMING_ECO_RESULTS)/arrival_func_slow.txt \
+	  run RUN_SCRIPT=$(abspath flow/handoff_arrival.tcl) RUN_LOG_NAME_STEM=timing_eco_arrival
+	tclsh $(ECO_BUDGET_WRITER) constraints/pixel_packer_func.sdc $(HANDOFF_SDC_HELPER) \
+	  $(FLOW_TIMING_ECO_RESULTS)/arrival_func_slow.txt slow $(FLOW_TIMING_ECO_RESULTS)/handoff_func_slow.sdc
+	grep -E '^set_(in|out)put_delay .*-max' $(FLOW_TIMING_ECO_RESULTS)/handoff_func_slow.sdc \
+	  > $(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc
+	test -s $(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc
+	$(STOCK_FLOW) FLOW_VARIANT=timing_eco ECO_SDC_FILE=$(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc \
+	  ECO_PORT_BUDGETS=$(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco
+	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-6_report
+	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-gds
+
 CHECK_CLOCK_TREE = $(PYTHON) scripts/check_clock_tree.py --sdc $(FLOW_SOURCE_SDC) \
   $(addprefix --lef ,$(LAYOUT_LEFS)) --lib-dir $(KIT_LIB_DIR) --macro-lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib \
   --clock core_clk --clock ring_clk --insertion-ps $(CLOCK_INSERTION_PS) --skew-ps $(CLOCK_SKEW_PS) \
@@ -85,7 +125,7 @@ CHECK_ROUTED = $(PYTHON) scripts/check_routed.py --corner slow --corner fast
 
 check-routed:
 	$(CHECK_ROUTED) --drc $(FLOW_REPORTS)/5_route_drc.rpt --drc $(FLOW_ECO_REPORTS)/6_eco_drc.rpt \
-	  --slack $(FLOW_SIGNED_REPORTS)/6_final_slack.rpt --pending signoff/pending
+	  --drc $(FLOW_TIMING_ECO_REPORTS)/6_eco_drc.rpt --slack $(FLOW_SIGNED_REPORTS)/6_final_slack.rpt --pending signoff/pending
 
 # The check must refuse a violation and a miss that are not listed, and a
 # slack report that lacks a corner
@@ -128,9 +168,9 @@ HANDOFF_SDC_HELPER = $(shell sed -n 's/^source //p' $(HANDOFF_MODE_SDC_DIR)/pixe
 # driver's delay out of every arc.
 HANDOFF_SDC := $(HANDOFF_WORK)/pixel_packer_views.sdc
 HANDOFF_FLOW = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
-  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=eco
+  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_RCX_INDEX=$(HANDOFF_RCX_INDEX) $(STOCK_FLOW) FLOW_VARIANT=timing_eco
 
-handoff: eco
+handoff: timing-eco
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory check-handoff
 
@@ -299,7 +339,7 @@ SCAN_ENABLE_DIR := $(abspath build/backend/scan_enable)
 scan-enable-report:
 	mkdir -p $(SCAN_ENABLE_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(STOCK_FLOW) FLOW_VARIANT=eco CORNERS=$$corner \
+	  $(STOCK_FLOW) FLOW_VARIANT=timing_eco CORNERS=$$corner \
 	    SCAN_ENABLE_SDC=$(abspath constraints/pixel_packer_shift.sdc) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$$corner.txt \
 	    run RUN_SCRIPT=$(abspath flow/scan_enable_report.tcl) RUN_LOG_NAME_STEM=scan_enable_$$corner || exit 1; \
 	  cat $(SCAN_ENABLE_DIR)/$$corner.txt; \

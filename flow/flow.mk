@@ -123,7 +123,7 @@ layout-images:
 routed-images:
 	mkdir -p $(FLOW_IMAGES)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	  LAYOUT_DEF=$(FLOW_WORK)/results/asap7/pixel_packer/eco/6_final.def \
+	  LAYOUT_DEF=$(FLOW_WORK)/results/asap7/pixel_packer/timing_eco/6_final.def \
 	  IMAGE_DIR=$(FLOW_IMAGES) openroad -no_init -threads $(LAYOUT_THREADS) \
 	  -log $(FLOW_IMAGES)/routed_images.log -exit scripts/routed_images.tcl
 

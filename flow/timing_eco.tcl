@@ -1,5 +1,5 @@
-# Timing ECO of release 1.1 on the release layout: port paths as a top times
-# them, with sizes and buffers only
+# Timing ECO on the routed layout: port paths as a top times them, with
+# sizes and buffers only
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]

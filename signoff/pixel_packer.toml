@@ -11,8 +11,8 @@ patience = 7
 
 [files]
 synth = "build/synth/pixel_packer.v"
-def = "build/flow/results/asap7/pixel_packer/eco/6_final.def"
-gds = "build/flow/results/asap7/pixel_packer/eco/6_final.gds"
+def = "build/flow/results/asap7/pixel_packer/timing_eco/6_final.def"
+gds = "build/flow/results/asap7/pixel_packer/timing_eco/6_final.gds"
 
 [[mode]]
 name = "func"
