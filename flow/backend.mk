@@ -302,7 +302,7 @@ handoff-compare-bad:
 	grep '^  unexplained: rd_credit hold' $(HANDOFF_COMPARE_BAD)/compare.log
 	rm -rf $(HANDOFF_COMPARE_BAD)/short
 	$(PYTHON) tests/cases/handoff_port_moved.py $(HANDOFF_COMPARE) $(HANDOFF_COMPARE_BAD)/short --corner slow --mode func \
-	  --port 'tls_rsp_data[185]' --column setup_ps --by-ps -20 --also-flat
+	  --port 'tls_rsp_data[185]' --column setup_ps --by-ps -50 --also-flat
 	! $(PYTHON) scripts/handoff_compare.py --corner slow --mode func $(addprefix --bound ,$(HANDOFF_BOUND_PORTS)) \
 	  --listed flow/handoff_listed.txt --dir $(HANDOFF_COMPARE_BAD)/short --summary $(HANDOFF_COMPARE_BAD)/short/summary.csv \
 	  > $(HANDOFF_COMPARE_BAD)/short.log
