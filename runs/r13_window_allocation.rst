@@ -86,7 +86,10 @@ now start at each clock, as release 1.0's did.
 At FF the core clock reaches ``core_read_data`` up to 294 ps after the port
 and the ring clock its crossing registers at 59 ps, so a crossing path needs
 about 215 ps of delay at FF. Hold repair added it with delay buffers, and the
-one-core-cycle setup bound, which ignores clock latency, kept its room:
+one-core-cycle setup bound, which ignores clock latency, kept its room. The
+flow's extraction reads at least 10 ps more hold slack on these paths than
+the sign-off's, so the repair stops near the sign-off's zero, and later ECOs
+move it either way:
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +100,12 @@ one-core-cycle setup bound, which ignores clock latency, kept its room:
    * - Hold, shift mode, FF, worst
      - +2.7 ps (``ring_address[3]`` to ``core_read_data[14]``)
      - sign-off ``--only slack,electrical`` (layout of 2bc37e1^)
+   * - Same, after the ECO's 15 ps setup margin
+     - +0.015 ps (``ring_address[0]`` to ``core_read_data[14]``)
+     - sign-off run P1 (layout of 277b028)
+   * - Same, after the timing ECO
+     - -0.396 ps, a miss listed in ``signoff/pending``
+     - sign-off run P2 (layout of c8529b9)
    * - Setup bound, shift mode, SS, worst
      - +12.9 ps (``ring_write_data[15]`` to ``timeout[15]``)
      - same run
@@ -131,6 +140,45 @@ ps, sign-off -9.6 ps, ``u_write_xbar.bank_write_valid[7]`` to a register
 file's ``wdata_in[50]`` through an AO32x1 driving a 17.5 fF wire). Its margin
 went from 5 to 15 ps, and the router's price of the period from its default
 to 20, after which the flow read +9.5 ps.
+
+Ports at a top
+--------------
+
+CI on 5e9c92b timed a top around the slow timing view of that layout, and
+four bits of ``tls_rsp_data`` came out short of their setup budget, as two
+did in release 1.0:
+
+.. code-block:: text
+
+   FAIL slow func: 3428 of 6870 checks within 2 ps; 3076 reference, 364 wire, 2 bound
+     short at the top: tls_rsp_data[254] setup -2.96 ps
+     short at the top: tls_rsp_data[186] setup -2.13 ps
+     short at the top: tls_rsp_data[167] setup -1.07 ps
+     short at the top: tls_rsp_data[179] setup -0.03 ps
+
+Release 1.1's timing ECO repairs exactly that, so it runs again on the new
+layout, now reading ``constraints/``. It took the port budgets from -3.0 ps to
++8.5 ps at SS in the flow, with setup +8.0 ps, hold +24.5 ps at SS and +10.2
+ps at FF and no router DRC violation after it (``make timing-eco-run`` at
+c8529b9, ``6_eco.rpt`` and ``6_final_slack.rpt`` of the variant).
+
+Mutants
+-------
+
+The default draw of sign-off run P1 (commit 277b028) caught 29 of 30 and 20
+of 20. Mutant 21 inverted the same-state bit of entries 1 and 20 when entry
+20 is written from pin slot 1. ``test=close`` now writes entry 20 from slot 1
+while entry 1 waits, so that the wave's first beat takes entry 20 exactly
+when the two share a state, and then meets every pair of entry 1 or entry 20
+whose quads fit; a copy of the window with that inversion fails it. The
+second draw (``--seed 2``) caught 30 of 30 and 19 of 20, its survivor being
+the stuck ``read_pending`` of bank 5 listed in ``signoff/pending``. The third
+draw (``--seed 3``) caught 30 of 30 and 19 of 20. Its survivor, 109, loaded
+the ring stop's write data at every ring edge instead of at the access's
+start. At the rated clocks the core takes the write 2 ns after the request,
+before the next ring edge, so no port could see it; ``test=ring`` now slows
+the core clock to 12 ns for one write, sends five other flits behind it, and
+reads the register back, which that copy fails.
 
 The whole sign-off with the release bars has not been run on this layout.
 The checks that were run, and their figures, are in the README (*After
