@@ -170,7 +170,9 @@ of 20. Mutant 21 inverted the same-state bit of entries 1 and 20 when entry
 20 is written from pin slot 1. ``test=close`` now writes entry 20 from slot 1
 while entry 1 waits, so that the wave's first beat takes entry 20 exactly
 when the two share a state, and then meets every pair of entry 1 or entry 20
-whose quads fit; a copy of the window with that inversion fails it. The
+whose quads fit; a hand copy of the window with that inversion fails it,
+but the sign-off's own mutant 21 still survived the bench in CI on d8d8dd1,
+for a reason not found. The
 second draw (``--seed 2``) caught 30 of 30 and 19 of 20, its survivor being
 the stuck ``read_pending`` of bank 5 listed in ``signoff/pending``. The third
 draw (``--seed 3``) caught 30 of 30 and 19 of 20. Its survivor, 109, loaded

@@ -8,58 +8,76 @@ buffer from the north edge, and a register ring on the west edge carries
 configuration and counters. It is one flat level in ASAP7, with `core_clk` at
 1.3 GHz (769 ps) and `ring_clk` at 200 MHz.
 
-![Routed layout of release 1.1, after its timing ECO (make routed-images)](runs/images/routed.png)
+![Routed layout at this commit, not signed off (make routed-images)](runs/images/routed.png)
 
-**Status: signed off. Release 1.1 is commit a2f13e6; release 1.0 was
-921637a.** `make signoff SIGNOFF_BARS=--release` from a clean checkout of
-a2f13e6, with `build/` empty, rebuilt the layout, ran the timing ECO and gave
-SIGNOFF PASS under the release bars (30 checks passed, `frozen` among them;
-4 not applicable), and every own check passed after it. Release 1.1 is
-release 1.0's layout with six cells resized by a scripted timing ECO, so
-that every port meets its budget at a top timed from the hand-off views
-(*Release 1.1*). The RTL is frozen (see below). Register-file timing, power
-and drop are estimates, because the SRAMs have only a typical timing view and
-no power model. The open item, one mutant that is equivalent at the ports, is
-listed in `signoff/pending`; the run records are in `runs/`.
+**Status: not signed off at this commit. The last signed-off release is
+1.1, commit a2f13e6, and it is what is handed off.** Since release 1.1 the
+window's RTL changed, so that quads go into any free entry and `quad_ready`
+counts held quads (the old window refused quads with 28 of its 32 entries
+empty), the shift mode times hold on the ring handshake's crossing paths,
+and the locked limits plan 82,000 cells. The block was synthesized and laid
+out again in the frozen outline, and release 1.1's timing ECO now runs on it
+(*After release 1.1*). The sign-off command's checks were run on it in parts,
+not as one run with the release bars, and the four audits, `record` and the
+other project checks of such a run have not been run. Misses, listed in
+`signoff/pending`: hold in the shift mode on the ring crossing (-0.396 ps at
+FF), the starting utilization of the new netlist in the frozen outline
+(59.8%, target 56%), core_clk's insertion and skew (388.9 and 67.8 ps at SS,
+limits 380 and 60), and one mutant that is equivalent at the ports. Register-file timing,
+power and drop are estimates, because the SRAMs have only a typical timing
+view and no power model. The run records are in `runs/`.
 
 ## Targets against results
 
-Figures name their layout: the release 1.1 layout (commit a2f13e6, after
-the timing ECO), the release layout (release 1.0, commit 0ef6bea or 921637a)
-or R1 (commit faecf5d, `signoff run --release`); "flow" marks the flow's own extraction, the rest are the
-sign-off command's or the project's own checks.
+Figures are of the new layout unless they name another. The new layout is
+the one that `make timing-eco` builds at this commit: the flow and its ECO
+as at commit 277b028, whose routed DEF a clean checkout in CI built byte for
+byte, and then the timing ECO (c8529b9). Sign-off run P1 is `signoff run
+--only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,electrical,goals`
+on the layout before the timing ECO (277b028); run P2 is the same without
+the function checks on the layout after it (c8529b9). "flow" marks the
+flow's own extraction, and the rest are the project's own checks. Release
+1.1 is the last signed-off layout (commit a2f13e6).
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Quads per beat L | 4 to 8 | 4 | *Trial synthesis* |
-| Cells | about 82,000 (estimate) | 98,889 at synthesis | sign-off command, size |
-| Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um², 55.5% at the floorplan | floorplan check, sign-off goals |
+| Cells | about 82,000 (estimate), at most 123,000 | 115,424 at synthesis; 112,450 as the size check counts them, buffers and ties aside | `make synth`; sign-off P1, size |
+| Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um²; 59.8% at the floorplan, a miss listed in `signoff/pending` (55.5% with the netlist it was frozen for) | `make check-floorplan`, sign-off goals |
 | Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
-| Coverage | 90% of lines and branches | 728 of 728 lines, 189 of 189 branches, no exclusion (R1) | sign-off command, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in the default draw and in a third draw (`--seed 3`), and 30 of 30, 19 of 20 in a second draw (`--seed 2`, 105 left, equivalent at the ports; see `signoff/pending`), at 3488773 and 35dbaad | sign-off command, mutants |
+| Window room | eight quads taken whenever at most 24 are held | `quad_ready` right in every checked cycle of every run; 608 quads (L = 4) and 872 (L = 8) taken in 150 cycles with four blocked quads held | bench, every run; `test=window_room` |
+| Coverage | 90% of lines and branches | 762 of 762 lines, 203 of 203 branches, no exclusion | sign-off P1, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 29 of 30 and 20 of 20 at P1 and again in CI on d8d8dd1, mutant 21 (a same-state pair bit of the window) surviving; second draw (`--seed 2`) 30 of 30 and 19 of 20, the survivor being the equivalent one in `signoff/pending`; third draw (`--seed 3`) 30 of 30 and 19 of 20 (mutant 109, the ring stop's write data loaded at every edge; `test=ring` now catches a copy of it) | sign-off P1; `--only mutants --seed 2` and `--seed 3` at 5e9c92b |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
-| Setup at SS, placed | about -38 ps (5% of the period) | -33.9 ps, TNS -0.873 ns (RTL f4d9ab5) | flow, `3_place_timing.rpt` |
-| Setup and hold, routed | 0 ps | setup +16.12 ps, hold +8.42 ps at worst over SS, TT and FF in both modes (release 1.1 layout, its release run; release 1.0 +16.12 and +8.30 ps); flow: setup +3.5 ps at SS, hold +12.6 ps at SS and +9.4 ps at FF | sign-off command, slack |
+| Setup at SS, placed | about -38 ps (5% of the period) | +6.3 ps, TNS 0 | flow, `3_place_timing.rpt` |
+| Setup and hold, routed | 0 ps | setup +5.46 ps (func, SS); hold -0.396 ps (shift, FF, the ring crossing, a miss listed in `signoff/pending`), otherwise at least +5.39 ps, over SS, TT and FF in both modes; flow: setup +8.0 ps at SS, hold +24.5 ps at SS and +10.2 ps at FF | sign-off P2, slack; `make check-routed` |
+| Shift-mode hold on the ring crossing | 0 ps | -0.396 ps at FF (`ring_address[0]` to `core_read_data[14]`), a miss; +0.015 ps before the timing ECO (P1) | sign-off P2 and P1, slack |
 | Router DRC | 0 | 0 after routing, after the ECO and after the timing ECO | flow, `make check-routed` |
-| SLVT share | at most 25% | 21.2% of 131,907 cells (release layout) | `make check-vt-share` |
-| Clock insertion, skew | 380 ps, 60 ps at every corner | 368.6 and 55.4 ps at SS, 289.4 and 48.9 at TT, 249.5 and 47.1 at FF (release layout) | `make check-clock-tree` |
+| SLVT share | at most 25% | 15.4% of 149,170 cells | `make check-vt-share` |
+| Clock insertion, skew | 380 ps, 60 ps at every corner | core_clk 388.9 and 67.8 ps at SS, 307.9 and 61.4 at TT, 266.3 and 58.8 at FF: three misses, listed in `signoff/pending` (release 1.1: 368.6 and 55.4 ps at SS); ring_clk 113.5 and 2.6 ps at SS | `make check-clock-tree` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` |
-| Scan shift | every chain shifts | 33 chains, 19,014 flops, longest 590, no mismatch (release 1.1 layout: its release run and CI) | `make scan-shift-check` |
-| Final netlist against the RTL | equivalent | EQUIVALENT (release 1.1 layout: its release run and CI) | `make equivalence-final` |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2812 ns at SS (R1) | sign-off command, electrical |
-| Static IR drop per rail | 3% | 1.84% (VDD, 12.9 mV), 2.54% (VSS, 17.8 mV, at a register file), an estimate (release layout) | sign-off command, ir |
-| Power | none (estimate for chip planning) | 328.25 mW at TT on `test=workload` as the sign-off command counts it, 99.45 mW with each register file at the specification's 1.5 mW (both estimates; release 1.1 layout; *Integration notes*) | sign-off command, power; `make power-figures` |
-| DRC | no class beyond a stock block's | no judged marker in nine draws of 100 of the 496 windows (release layout; 258 rules) | sign-off command, drc |
-| Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `frozen`, own checks pass (release 1.1, commit a2f13e6, clean checkout); release 1.0 (921637a) 29 passed | `make signoff SIGNOFF_BARS=--release` |
-| Ports at a top timed from the hand-off views | every port meets its budget | least setup 6.95 ps at SS (`tls_rsp_data[185]`, output) and 32.02 ps (`tls_req_data[221]`, input); least hold 24.45 ps on an output and 9.97 ps on an input at FF (release 1.1 layout, CI on a2f13e6) | `make handoff-compare` |
-| Hand-off SDC against the sign-off's constraints | no port more than 2 ps kinder | none more than 0.01 ps kinder, both modes and corners (release 1.1 layout, CI on a2f13e6) | `make handoff-compare` |
-| `scan_en` in the shift mode | timed with its budget | setup 3,721.67 ps, hold 124.24 ps at SS and 52.69 ps at FF; 19,619 pins, 1,061 buffers, worst slew 174.7 ps at SS (release 1.1 layout) | sign-off command, slack; `make scan-enable-report` |
+| Scan shift | every chain shifts | 33 chains, 18,971 flops, longest 588, 4,624 bits, no mismatch | `make scan-shift-check` |
+| Final netlist against the RTL | equivalent | EQUIVALENT | `make equivalence-final` |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2831 ns at SS | sign-off P2, electrical |
+| Static IR drop per rail | 3% | 2.56% (VDD, 17.9 mV), 2.59% (VSS, 18.1 mV), an estimate | sign-off P2, ir |
+| Power | none (estimate for chip planning) | 332.7 mW at TT on `test=workload` as the sign-off command counts it (release 1.1: 328.25 mW; estimates) | sign-off P2, power |
+| DRC | no class beyond a stock block's | no judged marker in one draw of 100 of the 496 windows (258 rules), on the layout before the timing ECO; 89,895 markers in 14 rules that stock blocks break too | `signoff run --only drc` (277b028) |
+| Whole sign-off with release bars | SIGNOFF PASS | not run on the new layout; P1 gave 22 passed, 1 failed (`design`: the bench overrode the block's parameter and listed 13 runs, mended in af09b6a, where `--only lock,design` passes); P2 gave 15 passed, `slack` failed (the shift hold above), `goals` in error (the run left out the bench, whose figures P1 has); release 1.1 (a2f13e6): SIGNOFF PASS, 30 passed | `make signoff SIGNOFF_BARS=--release` |
+| Ports at a top timed from the hand-off views | every port meets its budget | every port at both corners in both modes; least setup 8.40 ps at SS (`tls_rsp_data[179]`, output) and 15.55 ps (`tls_req_data[245]`, input); before the timing ECO four outputs missed by up to 2.96 ps | `make handoff-compare` (c8529b9 layout) |
+| Hand-off SDC against the sign-off's constraints | no port more than 2 ps kinder | none more than 0.01 ps kinder, both modes and corners | `make handoff-compare` (c8529b9 layout) |
+| `scan_en` in the shift mode | timed with its budget | setup 3,619.51 ps at SS, hold 102.80 ps at SS and 21.34 ps at FF; 19,576 pins, 1,038 buffers, worst slew 243.2 ps at SS (layout before the timing ECO) | `make scan-enable-report` (277b028) |
 
 ## RTL freeze
 
-The RTL is frozen at commit f4d9ab5. From here an RTL change needs a reason
-from a report, a review or a failing test. The frozen outline is the die of
+The RTL was frozen at commit f4d9ab5. From there an RTL change needs a reason
+from a report, a review or a failing test. One change has such a reason: the
+window took no quads while four blocked quads filled one of its eight
+columns of four with 28 entries empty (`test=window_room`), so quads now go
+into any free entry (commit 79a346c). It added 16,500 synthesized cells, so
+the frozen outline now starts at 59.8% (listed in `signoff/pending`).
+
+The frozen outline is the die of
 152.982 x 306.180 um (46,840.03 um², the locked limit) with a core of
 150.822 x 304.020 um and 1.08 um margins. It is written into the layout
 settings (`DIE_AREA`, `CORE_AREA` in `flow/config.mk`), and the floorplan
@@ -68,9 +86,10 @@ derived by `scripts/floorplan_size.py` from the synthesized area: 14,832 um²
 of standard cells, 1,386 um² of growth from scan flops, 262 um² of taps and
 8,989 um² of macros, 25,469 um² in all, divided by 0.56 and shaped 2:1. The
 script now reports in `build/flow/floorplan_size.txt` the utilization that
-the frozen outline gives the current netlist, 55.5%. One RTL change after
-the freeze, which kept the tile port's ready off a clock gate's enable, was
-taken back because its netlist did not route (*Channel supply, macro clock
+the frozen outline gives the current netlist with its scan growth still to
+come, 60.0% (59.8% by the floorplan check on the floorplan, where the scan
+swap is done). An earlier RTL change after the freeze, which kept the tile
+port's ready off a clock gate's enable, was taken back because its netlist did not route (*Channel supply, macro clock
 balance and the ECO's timing reference*).
 
 ## Layout of the repository
@@ -81,9 +100,9 @@ balance and the ECO's timing reference*).
 | `rtl/` | the RTL, one module per file; `rtl/macro/` holds the register file's simulation model |
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model and the Murphi models of the ordering rules |
-| `constraints/` | SDC by mode (`func`, `shift`), as release 1.0 was built and signed off |
-| `eco/` | release 1.1's change to the constraints, as a patch that make applies to a copy |
-| `flow/` | layout settings and stage scripts (floorplan, grid, placement, scan, clock tree, routing, the ECO of each release) |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `eco/` | release 1.1's change to release 1.0's constraints, as a patch; it runs at a2f13e6 only |
+| `flow/` | layout settings and stage scripts (floorplan, grid, placement, scan, clock tree, routing, the ECO and the timing ECO) |
 | `scripts/` | floorplan sizing, pin order, pictures and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -94,14 +113,13 @@ balance and the ECO's timing reference*).
 
 | Command | What it does |
 | --- | --- |
-| `make bench` | the testbench's runs in Verilator |
+| `make bench` | the testbench's runs in Verilator; `make bench-l8` runs `test=window_room` at L = 8 |
 | `make model` | the Murphi models, with each planted fault (needs the Debian package rumur; outside CI) |
 | `make synth` | synthesis at L = 4; `make synth-l8` for the sizing record |
 | `make equivalence` | the synthesized netlist against the RTL |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
-| `make final`, `make eco` | clock tree, routing, GDS, and the scripted timing ECO whose layout is release 1.0's |
-| `make eco-constraints` | release 1.1's constraints: `eco/constraints.patch` applied to a copy of `constraints/` in `build/eco/constraints/`, which sign-off, the timing ECO and the hand-off read |
-| `make timing-eco` | release 1.1's timing ECO on the release 1.0 layout, in `results/asap7/pixel_packer/timing_eco`; its layout is the one signed off and handed off. `make timing-eco-run` runs it from the release 1.0 layout as it stands |
+| `make final`, `make eco` | clock tree, routing, GDS, and the scripted ECO on the routed layout (last setup, hold and slew misses) |
+| `make timing-eco` | the timing ECO on the ECO's layout, which sizes the drivers of port paths against the budgets that a top times, in `results/asap7/pixel_packer/timing_eco`; its layout is the one signed off and handed off. `make timing-eco-run` runs it from the ECO's layout as it stands |
 | `make handoff` | the timing ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, plain SDC per mode and corner, pin and macro tables) and their check; `make handoff-views` writes them from the ECO's results without running it |
 | `make handoff-compare` | a top around each corner's timing view against the flat block, port by port, in both modes, and the flat block under each hand-off SDC against the mode's own constraints (`build/backend/handoff_compare/`) |
 | `make scan-enable-report` | `scan_en`'s pins, buffers, worst slew, earliest and latest arrival and worst slacks in the shift mode at each corner (`build/backend/scan_enable/`) |
@@ -126,7 +144,7 @@ command.
 
 | Check | Command | Bad input that must fail |
 | --- | --- | --- |
-| Clock insertion and skew at SS, TT and FF | `make check-clock-tree` | trunk's first buffer made a slow delay cell |
+| Clock insertion and skew at SS, TT and FF, each within its limit or an open item up to the figure it lists | `make check-clock-tree` | trunk's first buffer made a slow delay cell, and the listed insertion lowered to 380.5 ps |
 | SLVT share of cells | `make check-vt-share` | a DEF over the cap, and one it can't count |
 | Floorplan, frozen outline, utilization, pins, macros, scan chains, layers | `make check-place` | `tests/cases/floorplan_bad.def`, and a floorplan one site wider than the frozen outline (`make check-floorplan-bad`) |
 | Router DRC and routed slack against the open items | `make check-routed` | an unlisted violation, an unlisted miss, a report without a corner |
@@ -137,12 +155,61 @@ command.
 | Bank read data used only after a read, not from a holding macro output | bench, `test=random,seed=2,macro_strict` | `make bench-strict-broken`: read data taken from the held macro output |
 | Tile request edges and pick exclusion in every run | bench, `test=random`, `test=tile` | `make bench-tile-late-broken`: a tile port that starts a request behind an in-flight quad one cycle late (`tests/cases/tile_start_late.patch`) |
 | Tile pin register: held lookups at a granting edge, ready while a request waits | bench, `test=tile_pins` | `make bench-tile-pins-broken`: the Murphi pipeline model's faults 8 and 9 in the tile port |
+| `quad_ready` against the count of held quads in every cycle, and eight quads taken with four blocked quads held, at L = 4 and 8 | bench, every run; `test=window_room`, `make bench-l8` | the window RTL of release 1.1, which fails both (*Free window allocation and shift-mode hold on the ring crossing*) |
 | Hand-off views there and consistent with the netlist, SDC that reads alone, pin and macro tables (run by `make handoff`, not by `make signoff`) | `make check-handoff` | an abstract without one pin, a missing fast view, a fast view with the slow timing, an SDC that sources the sign-off helper, a pin table short of a pin, a macro table short of a macro |
-| Timing views within 2 ps of the flat block at every port, or a named cause, and every port meeting its budget at a top around them (not run by `make signoff`) | `make handoff-compare` | one port's hold moved by 5 ps, and `tls_rsp_data[185]` 20 ps short of its budget (`make handoff-compare-bad`) |
+| Timing views within 2 ps of the flat block at every port, or a named cause, and every port meeting its budget at a top around them (not run by `make signoff`) | `make handoff-compare` | one port's hold moved by 5 ps, and `tls_rsp_data[185]` given 50 ps less setup slack, which takes it below its budget (`make handoff-compare-bad`) |
 | Hand-off SDC reading no port more than 2 ps kinder than the mode's own constraints, at the block (not run by `make signoff`) | `make handoff-compare` | an input given 5 ps more slack, and a table short of a port (`make handoff-sdc-kinder-bad`) |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
+
+## After release 1.1
+
+Three faults found after release 1.1 are mended here (*Design review*,
+C-17 to C-19, and the run record *Free window allocation and shift-mode hold
+on the ring crossing*):
+
+- The window stored quads in eight fixed columns of four, and four blocked
+  quads in one column kept `quad_ready` low with 28 entries empty. Quads now
+  go into the lowest free entries, and `quad_ready` is high after an edge at
+  which at most 24 quads are held (*Interface*, "Quad input";
+  *Specification*, "Window"). The change had its own review (row W-1).
+- The shift mode now times hold on the ring handshake's crossing paths, and
+  the flow repairs it.
+- The locked limits plan 82,000 cells, so the size check's bar is 123,000.
+
+The block was synthesized and laid out again in the frozen outline; the
+constraints that release 1.1 kept as a patch are now in `constraints/`, so
+the patch (`eco/constraints.patch`) stays in the tree for release 1.1's
+rebuild but is no longer part of the build or of CI; it runs at commit
+a2f13e6. The flow's ECO (`flow/eco.tcl`) stays, and now repairs setup with a
+15 ps margin. Release 1.1's timing ECO (`flow/timing_eco.tcl`) is needed
+again: without it four bits of `tls_rsp_data` missed their setup budget at a
+top timed from the slow view by up to 2.96 ps (CI on 5e9c92b), so it runs on
+the new layout, from `constraints/`, and its layout is the one signed off and
+handed off.
+
+| Run | Commit | Result |
+| --- | --- | --- |
+| `make synth` | 79a346c | 115,424 cells, met by the synthesis estimate with 1 ps |
+| `tests/run_bench.sh`, at L = 4 and at L = 8 | af09b6a | 13 of 13 runs pass at each L; `quad_ready` wrong in 0 checked cycles |
+| `make eco` | 277b028 | placed +6.3 ps; routed and after the ECO setup +8.5 ps at SS, hold +24.5 ps at SS and +10.2 ps at FF (flow); router DRC 0 |
+| sign-off P1 (`signoff run --only ...` as in the targets above) | 277b028 | 22 passed; `design` failed on the bench's parameter override and its 13 runs; antenna not applicable; 46 min beside other runs |
+| `signoff run --only lock,design` | af09b6a | both pass |
+| `make own-checks` on that layout | 277b028, clock tree check at 3f6c07e | four-state, floorplan and scan targets, scan shift, SLVT share, routed check and final equivalence pass; the clock tree check passes with its three misses listed |
+| `signoff run --only drc`, `--only mutants --seed 2`, `--only mutants --seed 3` | 277b028 layout, 5e9c92b bench | pass, pass (30 of 30, 19 of 20), pass (30 of 30, 19 of 20) |
+| `.ci/run` with an empty HOME | 5e9c92b | 21 passed, 1 failed: `handoff-compare`, four outputs short at a top by up to 2.96 ps |
+| `make timing-eco-run` | c8529b9 | 29 outputs under the margin sized up (34 cells, 66 nets routed again); port budgets -3.0 ps before and +8.5 ps after at SS; setup +8.0 ps, hold +24.5 and +10.2 ps, router DRC 0 (flow) |
+| `make handoff-views check-handoff handoff-compare handoff-compare-bad handoff-sdc-kinder-bad` | c8529b9 layout, bad input at d8d8dd1 | all pass; the least port setup at a top 8.40 ps |
+| sign-off P2 | c8529b9 | 15 passed; `slack` failed (shift hold -0.396 ps at FF); `goals` in error, the bench being left out of that run |
+| `make scan-enable-report` | 277b028 | see the targets above |
+| `.ci/run` with an empty HOME | d8d8dd1 | 22 passed, 1 failed: `check-clock-tree`, whose listed insertion figure (388.8 ps, from the layout before the timing ECO) was 0.1 ps under the measured 388.9 ps; the figure is corrected since, and the check passes with it on the same layout; 51 min |
+
+Not run on the new layout: the whole sign-off with the release bars, and in
+it the DRC deck, the four audits (`sdc`, `exceptions`, `clocks`,
+`constrained`), `rebuilt`, `levels`, `faults` and `record`. `runs/signoff.csv`
+is still release 1.1's record, so a release run needs a plain run with
+`--record` on the new layout first. `make margins` was not run.
 
 ## Release 1.1
 
@@ -308,17 +375,34 @@ These gaps stand with the sign-off above and are not covered by any run:
   tile port take a bank's read data only in the cycle after the edge at
   which the register loads a granted read's row. The sign-off command's proof cuts the macros
   out and cannot show this, so the mutant stays listed in `signoff/pending`.
-- The rounds of `test=close` that catch mutant 17 of the third draw meet
-  every pair of a third- or fourth-row window entry with an entry of the
-  rows between, but not pairs within one row, nor pairs whose older entry is
-  in row 0 or in a higher row, which only arise once entries are reused. Of
-  the 992 single inversions of a pair bit of the packer's rank, in a hand
-  copy of the RTL, 644 still pass `test=close` alone; the random runs were
-  not swept for them. The bench's check of `CREDIT_STALLS` allows a range
-  that widens with every credit returned one at a time, and catches mutant
-  91 only because `test=close` now checks the counters before those rounds
-  too. Release 1.0's bench at 921637a has neither these rounds nor the
-  crowded random phases of d30edb7.
+- The rounds of `test=close` that catch mutant 17 of the third draw were
+  written for the window's old columns of four, to meet pairs of entries in
+  given rows. With free allocation their quads take other entries, and which
+  pairs they now meet was not worked out. Of the 992 single inversions of a
+  pair bit of the packer's rank, in a hand copy of release 1.1's RTL, 644
+  passed `test=close` alone; this was not repeated on the new window. The
+  bench's check of `CREDIT_STALLS` allows a range that widens with every
+  credit returned one at a time, and catches mutant 91 only because
+  `test=close` also checks the counters before those rounds.
+- Mutant 21 of the default draw on the new window, which inverts the
+  same-state bit of entries 1 and 20 when entry 20 is written from pin slot
+  1, survived the bench of run P1. `test=close` now has a phase that writes
+  entry 20 from slot 1 while entry 1 waits and makes the first beat depend
+  on that bit, then every pair of entry 1 or entry 20 whose quads fit under
+  the 24-quad limit, from varying slots. A copy of the window with that
+  inversion fails it. The phase does not reach pairs with entry 0, pairs
+  whose younger entry is written from slot 0, nor pairs (1, 26) to (1, 31),
+  and the other 440 or so pairs are met only as random traffic meets them.
+  The sign-off's own mutant 21 still survives that bench (CI on d8d8dd1),
+  although the hand copy fails it; why the two differ was not found, and
+  the mutant stays open.
+- The review of the new window (row W-1) ran a stress test of crowded
+  positions with tile requests and core resets, seeds 1 to 7, which is not
+  in the repository.
+- Hold on the ring crossing in the shift mode is repaired by the flow, whose
+  extraction reads at least 10 ps more slack there than the sign-off's, so
+  the sign-off reads it at about zero: +0.015 ps before the timing ECO and
+  -0.396 ps after it, a listed miss.
 - The hand-off Liberty cannot carry the reset bounds, which ignore clock
   latency, nor the flat block's credit for the clock path that an output's
   launch register shares with the budgets' reference register (9.8 to 29.3
