@@ -211,7 +211,8 @@ endtask
 // credit at a time picks the holes alone and keeps the holes' write-backs, so
 // the next quads go to the holes and to entry second. The wave then opens on
 // entry first, and takes entry second in its first beat exactly when the two
-// share a state.
+// share a state. For slot 0 there is one hole, entry 0, refilled a few cycles
+// before entry second is written alone.
 task automatic same_state_pair(int first, int second, int slot, bit same, int primitive_base);
   localparam int HOLE_STATE = 30;
   localparam int FIRST_STATE = 31;
@@ -223,6 +224,8 @@ task automatic same_state_pair(int first, int second, int slot, bit same, int pr
   int base;
   int credits_given;
   bit holes_picked;
+  int holes;
+  holes = (slot == 0) ? 1 : slot;
 
   // Credits used up, with quads of one state in row 31
   credit_hold = 1'b1;
@@ -243,13 +246,13 @@ task automatic same_state_pair(int first, int second, int slot, bit same, int pr
     logic [9:0] position;
     int state;
     int bank;
-    if (entry < slot) begin
+    if (entry < holes) begin
       bank = (entry + 2) % 8;
       hole_position[entry] = position_in_bank(bank, used[bank]++);
       position = hole_position[entry];
       state = HOLE_STATE;
     end else if (entry < first) begin
-      position = hole_position[(entry - slot) % slot];
+      position = hole_position[(entry - holes) % holes];
       state = FILLER_STATE;
     end else if (entry == first) begin
       position = position_in_bank(0, used[0]++);
@@ -274,7 +277,7 @@ task automatic same_state_pair(int first, int second, int slot, bit same, int pr
     credits_given++;
     wait_cycles(10);
     holes_picked = 1'b1;
-    for (int entry = 0; entry < slot; entry++)
+    for (int entry = 0; entry < holes; entry++)
       if (q[base + entry].beat < 0)
         holes_picked = 1'b0;
   end
@@ -282,16 +285,21 @@ task automatic same_state_pair(int first, int second, int slot, bit same, int pr
     fail($sformatf("pair (%0d, %0d): the holes were not picked alone", first, second));
 
   // The holes refilled and entry second written from its slot
-  for (int index = 0; index < slot; index++)
+  for (int index = 0; index < holes; index++)
     descs.push_back(make_desc(hole_position[index], 4'hf, FILLER_STATE, 24'(primitive_base + 40 + index)));
+  if (slot == 0) begin
+    send_quads_at(cycle + 2, descs);
+    wait_cycles(4);
+    descs.delete();
+  end
   descs.push_back(make_desc(position_in_bank(1, used[1]++), 4'hf, same ? FIRST_STATE : OTHER_STATE,
-                            24'(primitive_base + 40 + slot)));
+                            24'(primitive_base + 40 + holes)));
   send_quads_at(cycle + 2, descs);
   wait_cycles(4);
 
   credit_hold = 1'b0;
   wait_cycles(30);
-  if (q[base + first].beat < 0 || (q[base + second + slot].beat == q[base + first].beat) != same) begin
+  if (q[base + first].beat < 0 || (q[base + second + holes].beat == q[base + first].beat) != same) begin
     string outcome;
     outcome = same ? "missing from" : "taken into";
     fail($sformatf("pair (%0d, %0d) from slot %0d: entry %0d %s the first beat of entry %0d's wave",
@@ -494,10 +502,12 @@ task automatic test_close();
   end
   check_counters("after the full-window rounds of a younger group");
 
-  // Same-state bits of window pairs set from a pin slot above 0: pair (1, 20)
-  // from slot 1 in both senses, then every pair of entry 1 and every pair of
-  // entry 20 whose held quads fit, from a slot that moves with the pair
-  max_cycles = cycle + 60000;
+  // Same-state bits of window pairs: pair (1, 20) from slots 0 and 1 in both
+  // senses, then every pair of entry 1 and every pair of entry 20 whose held
+  // quads fit, from a slot above 0 that moves with the pair
+  max_cycles = cycle + 62000;
+  same_state_pair(1, 20, 0, 1'b0, 7800);
+  same_state_pair(1, 20, 0, 1'b1, 7900);
   same_state_pair(1, 20, 1, 1'b0, 8000);
   same_state_pair(1, 20, 1, 1'b1, 8100);
   for (int second = 2; second < WINDOW_ENTRIES; second++)
