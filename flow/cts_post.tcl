@@ -293,6 +293,66 @@ for {set round 0} {$round < 3} {incr round} {
 utl::info FLW 977 [format "core_clk registers at %.1f, %.1f and %.1f ps (1%%, median, 99%%); %d macros hung a level up, %d buffers added ahead of early macros." \
   $floor $median $ceiling $raised $added]
 
+# Ring clock delayed at its root towards the core clock. The tester drives
+# both clocks from one clock in the shift mode, where hold is timed on the
+# ring handshake's crossing into the core. Built alone, the ring tree reached
+# its registers at 118 ps at SS, against 294 ps for the core registers'
+# earliest percent, and at FF the core clock reached the crossing's
+# capturing registers up to 235 ps after the ring clock reached its
+# launching ones; hold repair put that much delay on the crossing paths,
+# the same cells at SS took them close to their setup bound of one core
+# period, and the sign-off read 0.4 ps of hold short on one of them. Buffers
+# go on the ring clock pin's net, one at a time, until the ring registers'
+# latest arrival is within ring_clock_gap of the core registers' earliest
+# percent, which keeps the ring tree well under the insertion limit. The
+# ring port budgets count from its registers' mean arrival, so they move
+# with it. The crossing from the core into the ring loses as much hold; it
+# kept 133 ps at FF in the shift mode.
+set ring_delay_buffer BUFx4_ASAP7_75t_R
+set ring_clock_gap 60.0
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+set ring_sink_pins {}
+foreach sink [dict get [clock_network $ring_clock_net] sinks] {
+  set iterm [lindex $sink 0]
+  lappend ring_sink_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+set ring_before [latest_arrival $ring_sink_pins]
+if {$ring_before eq ""} {
+  utl::error FLW 1011 "No ring_clk register has a clock arrival."
+}
+set ring_latest $ring_before
+set ring_added 0
+while {$ring_latest < $floor - $ring_clock_gap && $ring_added < 12} {
+  set root_load ""
+  foreach iterm [$ring_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root_load [$iterm getInst]
+    }
+  }
+  if {$root_load eq ""} {
+    utl::error FLW 1012 "Nothing loads the ring clock pin's net."
+  }
+  set box [$root_load getBBox]
+  insert_buffer -buffer_cell $ring_delay_buffer -net [$ring_clock_net getName] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name ring_clock_delay_$ring_added -net_name ring_clock_delay_$ring_added
+  incr ring_added
+  estimate_parasitics -placement
+  set ring_latest [latest_arrival $ring_sink_pins]
+}
+utl::info FLW 1013 [format "ring_clk registers latest at %.1f ps, %.1f ps before %d delay buffers at its root; core_clk earliest percent at %.1f ps." \
+  $ring_latest $ring_before $ring_added $floor]
+
 # Setup with LVT and RVT, then with SLVT while under the cap, then hold
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
