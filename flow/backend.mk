@@ -86,6 +86,17 @@ timing-eco-run:
 	  ECO_PORT_BUDGETS=$(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco
 	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-6_report
+	# A second round from the first one's routed and extracted result: the
+	# first round's estimates were up to 21 ps kinder than its extraction on
+	# outputs whose nets it routed again
+	for report in 6_eco.rpt 6_eco_ports.rpt 6_final_slack.rpt; do \
+	  cp $(FLOW_TIMING_ECO_REPORTS)/$$report $(FLOW_TIMING_ECO_REPORTS)/round1_$$report || exit 1; done
+	cp $(FLOW_TIMING_ECO_RESULTS)/6_final.odb $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.odb
+	cp $(FLOW_TIMING_ECO_RESULTS)/6_final.spef $(FLOW_TIMING_ECO_RESULTS)/6_eco_in.spef
+	$(STOCK_FLOW) FLOW_VARIANT=timing_eco ECO_SDC_FILE=$(FLOW_TIMING_ECO_RESULTS)/eco_func.sdc \
+	  ECO_PORT_BUDGETS=$(FLOW_TIMING_ECO_RESULTS)/port_budgets.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco_round2
+	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-6_report
 	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-gds
 
 CHECK_CLOCK_TREE = $(PYTHON) scripts/check_clock_tree.py --sdc $(FLOW_SOURCE_SDC) \
