@@ -418,10 +418,15 @@ organization, so it had its own review, row W-1.
        false-pathed, and the flow's hold repair never saw it.
      - serious
      - The shift mode times hold on those paths, the flow repairs them,
-       and the setup bound of one core cycle stays.
+       and the setup bound of one core cycle stays. The flow delays the
+       ring clock at its root towards the core clock, since the hold delay
+       that the clocks' gap needed at FF took the paths close to their
+       setup bound at SS, and the sign-off read them 0.4 ps short.
      - ``slack`` in the shift mode at SS, TT and FF
-     - run; least hold +0.015 ps at FF on ``core_read_data[14]`` (sign-off
-       run P1 on the layout of 277b028)
+     - run; passes on the layout of 4449ca2 (``signoff run --only
+       parasitics,slack``), crossing hold +44.6 ps at FF by the router's
+       timer with that run's parasitics; -0.396 ps on the layout before the
+       ring clock delay (whole sign-off of 8d10c1c)
    * - C-19
      - Planned size twice the estimate
      - The locked limits had 164,000 planned cells, so the size check
