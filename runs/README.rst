@@ -280,11 +280,29 @@ that decided something is named in the last column.
      - 0
      - 20,737 (sign-off)
      - *Free window allocation*
+   * - Whole sign-off W, clean checkout
+     - 79a346c (flow 8d10c1c, the layout of c8529b9)
+     - ECO, timing ECO, GDS, whole sign-off with ``--record``: SIGNOFF FAIL, 26 passed; ``clocks`` failed (core_clk's port skew 41.6 ps at SS, limit 38.45), ``slack`` open (the listed shift-mode hold); own checks pass; 3 h 46 min
+     - +8.0 (flow); sign-off +5.46
+     - 0 (flow)
+     - +24.5 SS, +10.2 FF (flow); sign-off -0.396 (shift, FF, listed)
+     - as above
+     - 0
+     - 20,738 (sign-off)
+     - *The whole sign-off on the new window*
+   * - Ring clock delayed, timing ECO in two rounds
+     - 79a346c (flow 4449ca2)
+     - ECO, timing ECO, GDS; sign-off run S (15 checks, no function checks, audits or record): 15 passed
+     - +7.7 (flow, against a top's budgets); sign-off +1.6
+     - 0 (flow)
+     - +12.3 SS, +9.5 FF (flow); sign-off +4.2; crossing +44.6 at FF
+     - not read
+     - 0
+     - 20,495 (sign-off S)
+     - *The whole sign-off on the new window*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a plain
 whole run ends, or for some checks by ``signoff run --only ... --record``. The
-file in this folder comes from ``signoff run --only
-frozen,placement,routing,power,timing --record`` on the release 1.1 layout
-(commit 5910c40's timing ECO, the layout of release 1.1), which renewed the
-area, wire length, power, slack and constraint figures, and from earlier
-whole runs for the bench and synthesis figures.
+file in this folder comes from run W, the whole sign-off of commit 8d10c1c
+on the layout before the ring clock delay (*The whole sign-off on the new
+window, mutant 21 and the ring clock*).

@@ -16,57 +16,73 @@ window's RTL changed, so that quads go into any free entry and `quad_ready`
 counts held quads (the old window refused quads with 28 of its 32 entries
 empty), the shift mode times hold on the ring handshake's crossing paths,
 and the locked limits plan 82,000 cells. The block was synthesized and laid
-out again in the frozen outline, and release 1.1's timing ECO now runs on it
-(*After release 1.1*). The sign-off command's checks were run on it in parts,
-not as one run with the release bars, and the four audits, `record` and the
-other project checks of such a run have not been run. Misses, listed in
-`signoff/pending`: hold in the shift mode on the ring crossing (-0.396 ps at
-FF), the starting utilization of the new netlist in the frozen outline
-(59.8%, target 56%), core_clk's insertion and skew (388.9 and 67.8 ps at SS,
-limits 380 and 60), and one mutant that is equivalent at the ports. Register-file timing,
-power and drop are estimates, because the SRAMs have only a typical timing
-view and no power model. The run records are in `runs/`.
+out again in the frozen outline, with release 1.1's timing ECO, now in two
+rounds, and with the ring clock delayed at its root towards the core clock,
+so that the crossing meets hold in the shift mode (*After release 1.1*).
+The whole sign-off ran once, as a plain run with `--record`, on the layout
+before the ring clock delay (commit 8d10c1c): SIGNOFF FAIL, 26 passed: `clocks` failed on
+core_clk's port skew at SS (41.6 ps against 38.45 ps, one window pair bit of
+3,401 port registers), and `slack` was open on the shift-mode hold that the
+ring clock delay now mends (-0.396 ps); every other check passed, the four
+audits, coverage, mutants and the DRC deck among them, and so did the own
+checks. On this commit's
+layout fifteen of the sign-off's checks were run, its layout, timing,
+power, IR, DRC and gate-level simulation checks among them, and all pass
+(setup +1.6 ps, hold +4.2 ps); its function checks, the four audits and
+`clocks`, goals, faults, levels and record, and a run with the release
+bars, have not been run on it. Misses, listed in
+`signoff/pending`: the starting utilization of the new netlist in the frozen
+outline (59.8%, target 56%), core_clk's insertion and skew at SS (403.2 and
+65.2 ps, limits 380 and 60), core_clk's port skew at SS in the functional
+mode (41.6 ps in the whole run, against 38.45 ps; about 42.4 ps on this commit's
+layout by the project's own measure, not by the sign-off), and one mutant of
+the second draw that is equivalent at the ports. Register-file timing, power and drop are
+estimates, because the SRAMs have only a typical timing view and no power
+model. The run records are in `runs/`.
 
 ## Targets against results
 
-Figures are of the new layout unless they name another. The new layout is
-the one that `make timing-eco` builds at this commit: the flow and its ECO
-as at commit 277b028, whose routed DEF a clean checkout in CI built byte for
-byte, and then the timing ECO (c8529b9). Sign-off run P1 is `signoff run
---only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,electrical,goals`
-on the layout before the timing ECO (277b028); run P2 is the same without
-the function checks on the layout after it (c8529b9). "flow" marks the
-flow's own extraction, and the rest are the project's own checks. Release
-1.1 is the last signed-off layout (commit a2f13e6).
+Figures are of the layout that `make timing-eco` builds at this commit
+(the flow with the ring clock delay, commit 1b48c77, and the timing ECO in
+two rounds, 4449ca2; a rebuild gave the same routed DEF byte for byte)
+unless they name another. Run W is the whole sign-off, `make signoff`, on
+the layout of 8d10c1c, which is the layout of c8529b9: the same flow before
+the ring clock delay and one round of the timing ECO. Run S is `signoff run
+--only size,equiv,placement,macros,grid,routing,lvs,drc,parasitics,corners,slack,electrical,power,ir,gatesim`
+on this commit's layout. Runs P1 and P2 are the
+partial sign-off runs of *After release 1.1*. "flow" marks the flow's own
+extraction, and the rest are the project's own checks. Release 1.1 is the
+last signed-off layout (commit a2f13e6).
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Quads per beat L | 4 to 8 | 4 | *Trial synthesis* |
-| Cells | about 82,000 (estimate), at most 123,000 | 115,424 at synthesis; 112,450 as the size check counts them, buffers and ties aside | `make synth`; sign-off P1, size |
-| Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um²; 59.8% at the floorplan, a miss listed in `signoff/pending` (55.5% with the netlist it was frozen for) | `make check-floorplan`, sign-off goals |
-| Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload` |
+| Cells | about 82,000 (estimate), at most 123,000 | 115,424 at synthesis; 112,452 as the size check counts them, buffers and ties aside | `make synth`; S, size |
+| Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um²; 59.8% at the floorplan, a miss listed in `signoff/pending` (55.5% with the netlist it was frozen for) | `make check-floorplan`, W, goals |
+| Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload`; W, goals |
 | Window room | eight quads taken whenever at most 24 are held | `quad_ready` right in every checked cycle of every run; 608 quads (L = 4) and 872 (L = 8) taken in 150 cycles with four blocked quads held | bench, every run; `test=window_room` |
-| Coverage | 90% of lines and branches | 762 of 762 lines, 203 of 203 branches, no exclusion | sign-off P1, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 29 of 30 and 20 of 20 at P1 and again in CI on d8d8dd1, mutant 21 (a same-state pair bit of the window) surviving; second draw (`--seed 2`) 30 of 30 and 19 of 20, the survivor being the equivalent one in `signoff/pending`; third draw (`--seed 3`) 30 of 30 and 19 of 20 (mutant 109, the ring stop's write data loaded at every edge; `test=ring` now catches a copy of it) | sign-off P1; `--only mutants --seed 2` and `--seed 3` at 5e9c92b |
+| Coverage | 90% of lines and branches | 762 of 762 lines, 203 of 203 branches, no exclusion | W, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 30 of 30 and 20 of 20 (mutant 21 caught by the new slot 0 phase of `test=close`); second draw (`--seed 2`) 30 of 30 and 19 of 20, the survivor being the equivalent one in `signoff/pending`; third draw (`--seed 3`) 30 of 30 and 19 of 20 (mutant 109, the ring stop's write data loaded at every edge; `test=ring` now catches a copy of it) | W, mutants; `--only mutants --seed 2` and `--seed 3` at 5e9c92b |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | +6.3 ps, TNS 0 | flow, `3_place_timing.rpt` |
-| Setup and hold, routed | 0 ps | setup +5.46 ps (func, SS); hold -0.396 ps (shift, FF, the ring crossing, a miss listed in `signoff/pending`), otherwise at least +5.39 ps, over SS, TT and FF in both modes; flow: setup +8.0 ps at SS, hold +24.5 ps at SS and +10.2 ps at FF | sign-off P2, slack; `make check-routed` |
-| Shift-mode hold on the ring crossing | 0 ps | -0.396 ps at FF (`ring_address[0]` to `core_read_data[14]`), a miss; +0.015 ps before the timing ECO (P1) | sign-off P2 and P1, slack |
-| Router DRC | 0 | 0 after routing, after the ECO and after the timing ECO | flow, `make check-routed` |
-| SLVT share | at most 25% | 15.4% of 149,170 cells | `make check-vt-share` |
-| Clock insertion, skew | 380 ps, 60 ps at every corner | core_clk 388.9 and 67.8 ps at SS, 307.9 and 61.4 at TT, 266.3 and 58.8 at FF: three misses, listed in `signoff/pending` (release 1.1: 368.6 and 55.4 ps at SS); ring_clk 113.5 and 2.6 ps at SS | `make check-clock-tree` |
-| Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` |
-| Scan shift | every chain shifts | 33 chains, 18,971 flops, longest 588, 4,624 bits, no mismatch | `make scan-shift-check` |
+| Setup and hold, routed | 0 ps | setup +1.6 ps (func, SS, input `tls_req_data[136]`), hold +4.2 ps (FF, both modes), over SS, TT and FF in both modes; gate-level simulation of the routed netlist passes; flow: setup +7.7 ps at SS against the budgets that a top times, hold +12.3 ps at SS and +9.5 ps at FF; W on the layout before the ring clock delay: setup +5.46 ps, hold -0.396 ps (shift, FF, the ring crossing, then listed) | S, slack; `make check-routed`; W |
+| Shift-mode hold on the ring crossing | 0 ps | met: least hold on the crossing +44.6 ps at FF (`timeout[14]`, the router's timer with S's parasitics, which gives S's least hold of all to 0.02 ps), setup bound +30.9 ps at SS; -0.396 ps on the layout before the ring clock delay (W) | S, slack; W |
+| Port skew at port registers | 5% of the period, 38.45 ps, in the functional mode | core_clk 41.6 ps at SS (`u_window.g_pair_row[12].g_pair[18].g_stored.age_bit`, 1 of 3,401 port registers), 36.6 ps at TT, 34.5 ps at FF, on W's layout, a miss listed in `signoff/pending`; on this commit's layout 42.4 ps at SS by the router's timer with S's parasitics (the same measure gives 42.5 ps on W's layout), not run by the sign-off; ring_clk 2.0 ps | W, clocks; own measure |
+| Router DRC | 0 | 0 after routing, after the ECO and after both rounds of the timing ECO | flow, `make check-routed` |
+| SLVT share | at most 25% | 15.5% of 146,159 cells | `make check-vt-share` |
+| Clock insertion, skew | 380 ps, 60 ps at every corner | core_clk 403.2 and 65.2 ps at SS, two misses listed in `signoff/pending`; 321.3 and 59.3 ps at TT, 279.6 and 57.2 ps at FF (layout of c8529b9: 388.9 and 67.8 ps at SS; release 1.1: 368.6 and 55.4 ps); ring_clk 250.9 and 1.8 ps at SS | `make check-clock-tree` |
+| Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` (W) |
+| Scan shift | every chain shifts | 33 chains, 18,971 flops, longest 588, 4,624 bits, 716 cycles, no mismatch | `make scan-shift-check` |
 | Final netlist against the RTL | equivalent | EQUIVALENT | `make equivalence-final` |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.2831 ns at SS | sign-off P2, electrical |
-| Static IR drop per rail | 3% | 2.56% (VDD, 17.9 mV), 2.59% (VSS, 18.1 mV), an estimate | sign-off P2, ir |
-| Power | none (estimate for chip planning) | 332.7 mW at TT on `test=workload` as the sign-off command counts it (release 1.1: 328.25 mW; estimates) | sign-off P2, power |
-| DRC | no class beyond a stock block's | no judged marker in one draw of 100 of the 496 windows (258 rules), on the layout before the timing ECO; 89,895 markers in 14 rules that stock blocks break too | `signoff run --only drc` (277b028) |
-| Whole sign-off with release bars | SIGNOFF PASS | not run on the new layout; P1 gave 22 passed, 1 failed (`design`: the bench overrode the block's parameter and listed 13 runs, mended in af09b6a, where `--only lock,design` passes); P2 gave 15 passed, `slack` failed (the shift hold above), `goals` in error (the run left out the bench, whose figures P1 has); release 1.1 (a2f13e6): SIGNOFF PASS, 30 passed | `make signoff SIGNOFF_BARS=--release` |
-| Ports at a top timed from the hand-off views | every port meets its budget | every port at both corners in both modes; least setup 8.40 ps at SS (`tls_rsp_data[179]`, output) and 15.55 ps (`tls_req_data[245]`, input); before the timing ECO four outputs missed by up to 2.96 ps | `make handoff-compare` (c8529b9 layout) |
-| Hand-off SDC against the sign-off's constraints | no port more than 2 ps kinder | none more than 0.01 ps kinder, both modes and corners | `make handoff-compare` (c8529b9 layout) |
-| `scan_en` in the shift mode | timed with its budget | setup 3,619.51 ps at SS, hold 102.80 ps at SS and 21.34 ps at FF; 19,576 pins, 1,038 buffers, worst slew 243.2 ps at SS (layout before the timing ECO) | `make scan-enable-report` (277b028) |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over in either mode at any corner; worst slew 0.2781 ns at SS, worst load 13.43 fF against 23.04 | S, electrical |
+| Static IR drop per rail | 3% | 2.51% (VDD, 17.6 mV), 2.54% (VSS, 17.8 mV), an estimate | S, ir |
+| Power | none (estimate for chip planning) | 332.1 mW at TT on `test=workload` as the sign-off command counts it (release 1.1: 328.25 mW; estimates) | S, power |
+| DRC | no class beyond a stock block's | no judged marker in one draw of 100 of the 496 windows (258 rules); 91,931 markers in 14 rules that stock blocks break too (W, on the layout before the ring clock delay: none judged, 90,061 unjudged) | S, drc; W, drc |
+| Whole sign-off with release bars | SIGNOFF PASS | not run. W (plain, `--record`, layout before the ring clock delay): SIGNOFF FAIL, 26 passed; `clocks` failed (core_clk's port skew, below), `slack` open (the listed shift-mode hold); release 1.1 (a2f13e6): SIGNOFF PASS, 30 passed | `make signoff SIGNOFF_BARS=--release` |
+| Ports at a top timed from the hand-off views | every port meets its budget | every port at both corners in both modes; least setup 7.42 ps at SS (`tls_rsp_data[158]`, output) and 12.52 ps (`tls_req_data[191]`, input); after one round of the timing ECO two outputs missed by up to 6.64 ps at a top in the flow's report | `make handoff-compare` |
+| Hand-off SDC against the sign-off's constraints | no port more than 2 ps kinder | none more than 0.01 ps kinder, both modes and corners | `make handoff-compare` |
+| `scan_en` in the shift mode | timed with its budget | setup 3,619.51 ps at SS, hold 102.80 ps at SS and 21.34 ps at FF; 19,576 pins, 1,038 buffers, worst slew 243.2 ps at SS (layout of 277b028, before both timing ECO rounds and the ring clock delay) | `make scan-enable-report` (277b028) |
 
 ## RTL freeze
 
@@ -118,8 +134,8 @@ balance and the ECO's timing reference*).
 | `make synth` | synthesis at L = 4; `make synth-l8` for the sizing record |
 | `make equivalence` | the synthesized netlist against the RTL |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
-| `make final`, `make eco` | clock tree, routing, GDS, and the scripted ECO on the routed layout (last setup, hold and slew misses) |
-| `make timing-eco` | the timing ECO on the ECO's layout, which sizes the drivers of port paths against the budgets that a top times, in `results/asap7/pixel_packer/timing_eco`; its layout is the one signed off and handed off. `make timing-eco-run` runs it from the ECO's layout as it stands |
+| `make final`, `make eco` | clock tree (with the ring clock delayed towards the core clock), routing, GDS, and the scripted ECO on the routed layout (last setup, hold and slew misses) |
+| `make timing-eco` | the timing ECO on the ECO's layout, which sizes the drivers of port paths against the budgets that a top times, in two rounds, the second from the first one's routed and extracted result, in `results/asap7/pixel_packer/timing_eco`; its layout is the one signed off and handed off. `make timing-eco-run` runs it from the ECO's layout as it stands |
 | `make handoff` | the timing ECO, then the hand-off views in `build/handoff/` (GDS, netlist, LEF, Liberty and SPEF per corner, plain SDC per mode and corner, pin and macro tables) and their check; `make handoff-views` writes them from the ECO's results without running it |
 | `make handoff-compare` | a top around each corner's timing view against the flat block, port by port, in both modes, and the flat block under each hand-off SDC against the mode's own constraints (`build/backend/handoff_compare/`) |
 | `make scan-enable-report` | `scan_en`'s pins, buffers, worst slew, earliest and latest arrival and worst slacks in the shift mode at each corner (`build/backend/scan_enable/`) |
@@ -189,6 +205,19 @@ top timed from the slow view by up to 2.96 ps (CI on 5e9c92b), so it runs on
 the new layout, from `constraints/`, and its layout is the one signed off and
 handed off.
 
+The flow's hold repair on the ring crossing left the sign-off 0.4 ps short
+in the shift mode at FF, because the core clock reached the crossing's
+capturing registers up to 235 ps after the ring clock reached its launching
+ones, and the hold delay that this needs at FF took the same paths close
+to their setup bound at SS. After the clock tree, the flow now puts four
+buffers on the ring clock pin's net, which bring the ring registers to
+within 60 ps of the core registers' earliest percent at SS
+(`flow/cts_post.tcl`), and the timing ECO runs a second round from the
+first one's routed and extracted layout, since the first round's estimates
+were up to 21 ps kinder than its extraction on two outputs
+(`flow/backend.mk`). The trials that led there are in the run record *The
+whole sign-off on the new window, mutant 21 and the ring clock*.
+
 | Run | Commit | Result |
 | --- | --- | --- |
 | `make synth` | 79a346c | 115,424 cells, met by the synthesis estimate with 1 ps |
@@ -204,12 +233,21 @@ handed off.
 | sign-off P2 | c8529b9 | 15 passed; `slack` failed (shift hold -0.396 ps at FF); `goals` in error, the bench being left out of that run |
 | `make scan-enable-report` | 277b028 | see the targets above |
 | `.ci/run` with an empty HOME | d8d8dd1 | 22 passed, 1 failed: `check-clock-tree`, whose listed insertion figure (388.8 ps, from the layout before the timing ECO) was 0.1 ps under the measured 388.9 ps; the figure is corrected since, and the check passes with it on the same layout; 51 min |
+| `.ci/run` with an empty HOME | 001a8cb | passed, 3,594 s |
+| W: `make signoff` (plain, `--record`) on a clean checkout, layout rebuilt | 8d10c1c | SIGNOFF FAIL, 26 passed; `clocks` failed: core_clk's port skew at SS 41.6 ps against 38.45 ps; `slack` open: the listed shift-mode hold, -0.396 ps; the audits 212 min; own checks pass; 3 h 46 min in all, the layout rebuilt first; its record is `runs/signoff.csv` |
+| `make timing-eco` with the ring clock delay and two rounds of the timing ECO | 4449ca2 | ring registers 117.8 to 258.0 ps at SS at the tree step (four buffers); setup +7.7 ps at SS against a top's budgets, crossing bound +15.5 ps, hold +12.3 and +9.5 ps, router DRC 0 (flow); the same routed DEF from a second build |
+| `signoff run --only parasitics,slack -j 2` | 4449ca2 layout | 36 of 37 items pass; the one failure was the pending row of the shift-mode hold, under which nothing failed (removed in 503631c); setup +1.6 ps, hold +4.2 ps |
+| S: `signoff run --only size,equiv,placement,macros,grid,routing,lvs,drc,parasitics,corners,slack,electrical,power,ir,gatesim -j 4` | 4449ca2 layout, rows of 503631c | 15 passed (SIGNOFF PARTIAL), 43 min beside run W; slack 36 of 36; cell area 20,495 um², wire 1,964,372 um, power 332.1 mW |
+| `make check-routed check-clock-tree check-vt-share check-place handoff-views check-handoff handoff-compare scan-shift-check equivalence-final` | 4449ca2 layout, rows of 503631c | all pass, with the clock tree's two SS misses listed (see the targets above) |
 
-Not run on the new layout: the whole sign-off with the release bars, and in
-it the DRC deck, the four audits (`sdc`, `exceptions`, `clocks`,
-`constrained`), `rebuilt`, `levels`, `faults` and `record`. `runs/signoff.csv`
-is still release 1.1's record, so a release run needs a plain run with
-`--record` on the new layout first. `make margins` was not run.
+Not run: the sign-off with the release bars on any layout, and on this
+commit's layout the sign-off's function checks (lock, design, bench,
+coverage, mutants, rtl, structure, crossings), the four audits, clocks,
+goals, faults, levels and record.
+`runs/signoff.csv` is W's record, of the layout before the ring clock
+delay; S's figures lie within 2% of it, the limit of `record`: setup and hold
+3.9 and 4.6 ps off (2% of the period is 15.4 ps), cell area 1.2%, wire
+length 0.4% and power 0.2% under W's. `make margins` was not run.
 
 ## Release 1.1
 
@@ -384,25 +422,24 @@ These gaps stand with the sign-off above and are not covered by any run:
   bench's check of `CREDIT_STALLS` allows a range that widens with every
   credit returned one at a time, and catches mutant 91 only because
   `test=close` also checks the counters before those rounds.
-- Mutant 21 of the default draw on the new window, which inverts the
-  same-state bit of entries 1 and 20 when entry 20 is written from pin slot
-  1, survived the bench of run P1. `test=close` now has a phase that writes
-  entry 20 from slot 1 while entry 1 waits and makes the first beat depend
-  on that bit, then every pair of entry 1 or entry 20 whose quads fit under
-  the 24-quad limit, from varying slots. A copy of the window with that
-  inversion fails it. The phase does not reach pairs with entry 0, pairs
-  whose younger entry is written from slot 0, nor pairs (1, 26) to (1, 31),
-  and the other 440 or so pairs are met only as random traffic meets them.
-  The sign-off's own mutant 21 still survives that bench (CI on d8d8dd1),
-  although the hand copy fails it; why the two differ was not found, and
-  the mutant stays open.
+- Mutant 21 of the default draw on the new window inverts slot 0's state
+  compare in the same-state bit of entries 1 and 20 (entry 20 written from
+  pin slot 0). `test=close` has a phase that writes entry 20 from slot 0 and
+  from slot 1 while entry 1 waits and makes the first beat depend on that
+  bit, then every pair of entry 1 or entry 20 whose quads fit under the
+  24-quad limit, from slots above 0. Run W caught the mutant. The phase does
+  not reach pairs with entry 0, pairs other than (1, 20) whose younger entry
+  is written from slot 0, nor pairs (1, 26) to (1, 31), and the other 440 or
+  so pairs are met only as random traffic meets them.
 - The review of the new window (row W-1) ran a stress test of crowded
   positions with tile requests and core resets, seeds 1 to 7, which is not
   in the repository.
-- Hold on the ring crossing in the shift mode is repaired by the flow, whose
-  extraction reads at least 10 ps more slack there than the sign-off's, so
-  the sign-off reads it at about zero: +0.015 ps before the timing ECO and
-  -0.396 ps after it, a listed miss.
+- The flow's extraction reads hold on the ring crossing about 10 ps kinder
+  than the sign-off's. The ring clock delay leaves the crossing 44.6 ps of
+  hold at FF as the router's timer reads it with the sign-off's parasitics,
+  and the sign-off's slack check passes (run S); the sign-off's own figure
+  for the crossing alone is not in its report, which lists the ten worst
+  ends.
 - The hand-off Liberty cannot carry the reset bounds, which ignore clock
   latency, nor the flat block's credit for the clock path that an output's
   launch register shares with the budgets' reference register (9.8 to 29.3
