@@ -200,6 +200,116 @@ foreach entry [lsort -real -index 1 $short_ports] {
   incr sized [size_port_path $block [lindex $entry 0] $setup_margin $fill_masters]
 }
 utl::info FLW 985 "ECO: [llength $short_ports] outputs under the margin, $sized cells sized up."
+
+# The last register of each scan chain drives its scan_out port, so the
+# sign-off counts it as a port register, whose clock must come within 5% of
+# the period of the port registers' mean. One chain ended on a pair bit of
+# the window on the tree's latest branch, 41.6 ps after that mean at SS. A
+# chain end that comes more than chain_end_late after the median of the core
+# clock's registers is hung on the nearest leaf whose registers come within
+# chain_end_near of that median. Its launch then comes earlier, which only
+# its scan_out path and the paths from it see; its capture too, which gains
+# hold and loses setup that its inputs have to spare (236 ps at SS on that
+# pair bit).
+set chain_end_late 25.0
+set chain_end_near 10.0
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+# Only leaves that no clock gate or inverter lies ahead of, so that the
+# register keeps its clock
+source [file join [file dirname [info script]] cts_procs.tcl]
+set leaf_arrivals {}
+set register_arrivals {}
+foreach sink [dict get [clock_network [[$block findBTerm core_clk] getNet]] sinks] {
+  lassign $sink clock_term inversions gated
+  set inst [$clock_term getInst]
+  if {![[$inst getMaster] isSequential] || [[$clock_term getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set arrival [clock_arrival [get_pins "[$inst getName]/CLK"]]
+  if {$arrival eq ""} {
+    continue
+  }
+  lappend register_arrivals $arrival
+  if {!$gated && $inversions % 2 == 0} {
+    dict lappend leaf_arrivals [[$clock_term getNet] getName] $arrival
+  }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set near_leaves {}
+dict for {leaf arrivals} $leaf_arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set driver [[$block findNet $leaf] getFirstOutput]
+  if {abs($mean - $median) <= $chain_end_near && $driver ne "NULL"} {
+    lappend near_leaves [list $leaf [[$driver getInst] getLocation]]
+  }
+}
+set rehung 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  # Back from the port through buffers and inverters to the register
+  set net [$bterm getNet]
+  set chain_end ""
+  for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      set chain_end $inst
+      break
+    }
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {$chain_end eq ""} {
+    utl::error FLW 1016 "ECO: no register drives [$bterm getName]."
+  }
+  set pin [get_pins "[$chain_end getName]/CLK"]
+  set arrival [clock_arrival $pin]
+  if {$arrival eq "" || $arrival <= $median + $chain_end_late} {
+    continue
+  }
+  lassign [$chain_end getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach entry $near_leaves {
+    lassign $entry leaf location
+    lassign $location lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1017 "ECO: no leaf of core_clk within $chain_end_near ps of the median."
+  }
+  set clock_term [$chain_end findITerm CLK]
+  set old [[$clock_term getNet] getName]
+  if {![dict exists $leaf_arrivals $old]} {
+    utl::warn FLW 1020 "ECO: chain end [$chain_end getName] is late but behind a clock gate; left as it is."
+    continue
+  }
+  $clock_term disconnect
+  $clock_term connect [$block findNet $best]
+  incr rehung
+  utl::info FLW 1018 [format "ECO: chain end %s at %.1f ps (median %.1f) moved from %s to %s, %.1f um away." \
+    [$chain_end getName] $arrival $median $old $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+utl::info FLW 1019 "ECO: $rehung chain ends hung on leaves nearer the median."
 global_route -start_incremental
 # Hold is not repaired here. Every end met it in the release's sign-off, and
 # on this layout the flow's margin repair resized four input buffers on the
