@@ -300,6 +300,16 @@ that decided something is named in the last column.
      - 0
      - 20,495 (sign-off S)
      - *The whole sign-off on the new window*
+   * - Scan chain 1's end moved to a leaf near the median
+     - 79a346c (flow a7835ab)
+     - timing ECO, GDS; sign-off run S2 (parasitics, slack, electrical): 3 passed
+     - +7.7 (flow); sign-off +4.3
+     - 0 (flow)
+     - +11.9 SS, +8.2 FF (flow); sign-off +4.2
+     - not read
+     - 0
+     - as S's, one clock pin moved
+     - *The whole sign-off on the new window*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a plain
 whole run ends, or for some checks by ``signoff run --only ... --record``. The

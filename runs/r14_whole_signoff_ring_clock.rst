@@ -87,8 +87,46 @@ SS parasitics and counting as port registers those that an input reaches
 or that reach an output, finds 3,402 of them and the same register 42.5 ps
 after their mean, the next one 18.3 ps earlier. On the layout with the ring
 clock delay the same measure gives 42.4 ps for the same register; the
-sign-off's ``clocks`` has not been run there. It is listed in
-``signoff/pending``.
+sign-off's ``clocks`` has not been run there.
+
+The register is a port register because it ends scan chain 1 and drives
+``scan_out[1]``, which the functional mode times as an output. Its inputs
+had 236 ps of setup to spare at SS, its outputs go to ``scan_out[1]``, to
+itself and to the window's pick logic, and its hold at FF was at least 30 ps
+on every input. The timing ECO (``flow/timing_eco.tcl``, commit a7835ab) now
+finds the register behind each ``scan_out`` port and, where its clock comes
+over 25 ps after the median of the core clock's registers, moves its clock
+pin to the nearest leaf of the tree with no gate or inverter ahead of it
+whose registers come within 10 ps of that median. A first version that did
+not exclude gated leaves took a leaf built on a clock gate's output net (so
+its name read), which would have clocked the register only when that gate
+opened; it was seen in the log before any check ran, and the leaves are now
+taken from the tree's ungated sinks. On the layout of 4449ca2 it moved chain 1's end from a leaf at 400.5
+ps to one 39.6 um away, near the median of 351.8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - the router's timer with the sign-off's SS parasitics (run S2)
+     - latest port register 24.7 ps after the mean
+       (``u_bank[2].g_read[3].data_register[62]``), against 42.4 ps before
+   * - S2: ``signoff run --only parasitics,slack,electrical -j 2``
+     - 3 passed; slack 36 of 36, setup +4.3 ps (``tls_req_data[136]``),
+       hold +4.2 ps; no slew or load over
+   * - flow, ``make check-routed check-clock-tree check-vt-share``
+     - setup +7.7 ps, hold +11.9 and +8.2 ps, router DRC 0; clock tree
+       figures unchanged (403.2 and 65.2 ps at SS); SLVT 15.5%
+   * - ``make scan-shift-check equivalence-final``
+     - 0 mismatches; EQUIVALENT
+   * - ``make handoff-views check-handoff handoff-compare``
+     - pass; least port setup at a top 8.62 ps (``tls_rsp_data[158]``),
+       14.73 ps on an input
+
+The sign-off's ``clocks`` check waits on its audits and has not been run on
+this layout, so the port skew is judged here only by the project's own
+measure, which read W's layout 0.9 ps above the sign-off.
 
 
 Shift-mode hold on the ring crossing
@@ -205,7 +243,9 @@ window in each, and routing and the 5% late derate put it 14 ps apart. Its
 skew at TT is now within the limit, so that open item is gone; insertion and
 skew at SS stay listed with D's figures.
 
-Not run on D: the sign-off's function checks, the four audits, clocks,
+Not run on D with the chain end moved: the sign-off's checks other than
+parasitics, slack and electrical (S2). Not run on D before that move: the
+sign-off's function checks, the four audits, clocks,
 goals, faults, levels and record, and ``make margins``. The record written
 by run W is of the layout of 8d10c1c; run S's figures differ from it by 3.9
 ps (setup) and 4.6 ps (hold), under the 2% of the period (15.4 ps) that

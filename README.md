@@ -18,38 +18,40 @@ empty), the shift mode times hold on the ring handshake's crossing paths,
 and the locked limits plan 82,000 cells. The block was synthesized and laid
 out again in the frozen outline, with release 1.1's timing ECO, now in two
 rounds, and with the ring clock delayed at its root towards the core clock,
-so that the crossing meets hold in the shift mode (*After release 1.1*).
+so that the crossing meets hold in the shift mode, and with a scan chain
+end that came late on the tree moved to a leaf near the median
+(*After release 1.1*).
 The whole sign-off ran once, as a plain run with `--record`, on the layout
 before the ring clock delay (commit 8d10c1c): SIGNOFF FAIL, 26 passed: `clocks` failed on
 core_clk's port skew at SS (41.6 ps against 38.45 ps, one window pair bit of
 3,401 port registers), and `slack` was open on the shift-mode hold that the
 ring clock delay now mends (-0.396 ps); every other check passed, the four
 audits, coverage, mutants and the DRC deck among them, and so did the own
-checks. On this commit's
-layout fifteen of the sign-off's checks were run, its layout, timing,
-power, IR, DRC and gate-level simulation checks among them, and all pass
-(setup +1.6 ps, hold +4.2 ps); its function checks, the four audits and
+checks. On the layout before the chain end's move (4449ca2) fifteen of
+the sign-off's checks were run, its layout, timing, power, IR, DRC and
+gate-level simulation checks among them, and all passed; on this commit's
+layout its parasitics, slack and electrical checks pass (setup +4.3 ps, hold
++4.2 ps), and the project's own measure puts the latest port register 24.7
+ps after the mean. The sign-off's function checks, the four audits and
 `clocks`, goals, faults, levels and record, and a run with the release
-bars, have not been run on it. Misses, listed in
+bars, have not been run on this commit's layout. Misses, listed in
 `signoff/pending`: the starting utilization of the new netlist in the frozen
 outline (59.8%, target 56%), core_clk's insertion and skew at SS (403.2 and
-65.2 ps, limits 380 and 60), core_clk's port skew at SS in the functional
-mode (41.6 ps in the whole run, against 38.45 ps; about 42.4 ps on this commit's
-layout by the project's own measure, not by the sign-off), and one mutant of
-the second draw that is equivalent at the ports. Register-file timing, power and drop are
+65.2 ps, limits 380 and 60), and one mutant of the second draw that is equivalent at the ports. Register-file timing, power and drop are
 estimates, because the SRAMs have only a typical timing view and no power
 model. The run records are in `runs/`.
 
 ## Targets against results
 
 Figures are of the layout that `make timing-eco` builds at this commit
-(the flow with the ring clock delay, commit 1b48c77, and the timing ECO in
-two rounds, 4449ca2; a rebuild gave the same routed DEF byte for byte)
-unless they name another. Run W is the whole sign-off, `make signoff`, on
+(the flow with the ring clock delay, commit 1b48c77, the timing ECO in two
+rounds, 4449ca2, whose rebuild gave the same routed DEF byte for byte, and
+the chain end's move in the timing ECO, a7835ab) unless they name another. Run W is the whole sign-off, `make signoff`, on
 the layout of 8d10c1c, which is the layout of c8529b9: the same flow before
 the ring clock delay and one round of the timing ECO. Run S is `signoff run
 --only size,equiv,placement,macros,grid,routing,lvs,drc,parasitics,corners,slack,electrical,power,ir,gatesim`
-on this commit's layout. Runs P1 and P2 are the
+on the layout of 4449ca2, and run S2 is `signoff run --only
+parasitics,slack,electrical` on this commit's layout. Runs P1 and P2 are the
 partial sign-off runs of *After release 1.1*. "flow" marks the flow's own
 extraction, and the rest are the project's own checks. Release 1.1 is the
 last signed-off layout (commit a2f13e6).
@@ -66,21 +68,21 @@ last signed-off layout (commit a2f13e6).
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | +6.3 ps, TNS 0 | flow, `3_place_timing.rpt` |
-| Setup and hold, routed | 0 ps | setup +1.6 ps (func, SS, input `tls_req_data[136]`), hold +4.2 ps (FF, both modes), over SS, TT and FF in both modes; gate-level simulation of the routed netlist passes; flow: setup +7.7 ps at SS against the budgets that a top times, hold +12.3 ps at SS and +9.5 ps at FF; W on the layout before the ring clock delay: setup +5.46 ps, hold -0.396 ps (shift, FF, the ring crossing, then listed) | S, slack; `make check-routed`; W |
+| Setup and hold, routed | 0 ps | setup +4.3 ps (func, SS, input `tls_req_data[136]`), hold +4.2 ps (FF, both modes), over SS, TT and FF in both modes (S2; S on the layout of 4449ca2: +1.6 and +4.2 ps, and gate-level simulation of its routed netlist passes); flow: setup +7.7 ps at SS against the budgets that a top times, hold +11.9 ps at SS and +8.2 ps at FF; W on the layout before the ring clock delay: setup +5.46 ps, hold -0.396 ps (shift, FF, the ring crossing, then listed) | S2, slack; S; `make check-routed`; W |
 | Shift-mode hold on the ring crossing | 0 ps | met: least hold on the crossing +44.6 ps at FF (`timeout[14]`, the router's timer with S's parasitics, which gives S's least hold of all to 0.02 ps), setup bound +30.9 ps at SS; -0.396 ps on the layout before the ring clock delay (W) | S, slack; W |
-| Port skew at port registers | 5% of the period, 38.45 ps, in the functional mode | core_clk 41.6 ps at SS (`u_window.g_pair_row[12].g_pair[18].g_stored.age_bit`, 1 of 3,401 port registers), 36.6 ps at TT, 34.5 ps at FF, on W's layout, a miss listed in `signoff/pending`; on this commit's layout 42.4 ps at SS by the router's timer with S's parasitics (the same measure gives 42.5 ps on W's layout), not run by the sign-off; ring_clk 2.0 ps | W, clocks; own measure |
+| Port skew at port registers | 5% of the period, 38.45 ps, in the functional mode | 24.7 ps at SS on this commit's layout by the router's timer with S2's parasitics, latest `u_bank[2].g_read[3].data_register[62]` (not run by the sign-off, whose check waits on its audits); W's layout failed: 41.6 ps at SS on `u_window.g_pair_row[12].g_pair[18].g_stored.age_bit`, the end of scan chain 1, which drives `scan_out[1]` (the same measure there gives 42.5 ps, and 42.4 ps on the layout of 4449ca2); ring_clk 2.0 ps (W) | own measure; W, clocks |
 | Router DRC | 0 | 0 after routing, after the ECO and after both rounds of the timing ECO | flow, `make check-routed` |
 | SLVT share | at most 25% | 15.5% of 146,159 cells | `make check-vt-share` |
 | Clock insertion, skew | 380 ps, 60 ps at every corner | core_clk 403.2 and 65.2 ps at SS, two misses listed in `signoff/pending`; 321.3 and 59.3 ps at TT, 279.6 and 57.2 ps at FF (layout of c8529b9: 388.9 and 67.8 ps at SS; release 1.1: 368.6 and 55.4 ps); ring_clk 250.9 and 1.8 ps at SS | `make check-clock-tree` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` (W) |
 | Scan shift | every chain shifts | 33 chains, 18,971 flops, longest 588, 4,624 bits, 716 cycles, no mismatch | `make scan-shift-check` |
 | Final netlist against the RTL | equivalent | EQUIVALENT | `make equivalence-final` |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over in either mode at any corner; worst slew 0.2781 ns at SS, worst load 13.43 fF against 23.04 | S, electrical |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over in either mode at any corner; worst slew 0.2781 ns at SS, worst load 13.43 fF against 23.04 | S2 and S, electrical |
 | Static IR drop per rail | 3% | 2.51% (VDD, 17.6 mV), 2.54% (VSS, 17.8 mV), an estimate | S, ir |
 | Power | none (estimate for chip planning) | 332.1 mW at TT on `test=workload` as the sign-off command counts it (release 1.1: 328.25 mW; estimates) | S, power |
 | DRC | no class beyond a stock block's | no judged marker in one draw of 100 of the 496 windows (258 rules); 91,931 markers in 14 rules that stock blocks break too (W, on the layout before the ring clock delay: none judged, 90,061 unjudged) | S, drc; W, drc |
 | Whole sign-off with release bars | SIGNOFF PASS | not run. W (plain, `--record`, layout before the ring clock delay): SIGNOFF FAIL, 26 passed; `clocks` failed (core_clk's port skew, below), `slack` open (the listed shift-mode hold); release 1.1 (a2f13e6): SIGNOFF PASS, 30 passed | `make signoff SIGNOFF_BARS=--release` |
-| Ports at a top timed from the hand-off views | every port meets its budget | every port at both corners in both modes; least setup 7.42 ps at SS (`tls_rsp_data[158]`, output) and 12.52 ps (`tls_req_data[191]`, input); after one round of the timing ECO two outputs missed by up to 6.64 ps at a top in the flow's report | `make handoff-compare` |
+| Ports at a top timed from the hand-off views | every port meets its budget | every port at both corners in both modes; least setup 8.62 ps at SS (`tls_rsp_data[158]`, output) and 14.73 ps (`tls_req_data[191]`, input); after one round of the timing ECO two outputs missed by up to 6.64 ps at a top in the flow's report | `make handoff-compare` |
 | Hand-off SDC against the sign-off's constraints | no port more than 2 ps kinder | none more than 0.01 ps kinder, both modes and corners | `make handoff-compare` |
 | `scan_en` in the shift mode | timed with its budget | setup 3,619.51 ps at SS, hold 102.80 ps at SS and 21.34 ps at FF; 19,576 pins, 1,038 buffers, worst slew 243.2 ps at SS (layout of 277b028, before both timing ECO rounds and the ring clock delay) | `make scan-enable-report` (277b028) |
 
@@ -215,8 +217,13 @@ within 60 ps of the core registers' earliest percent at SS
 (`flow/cts_post.tcl`), and the timing ECO runs a second round from the
 first one's routed and extracted layout, since the first round's estimates
 were up to 21 ps kinder than its extraction on two outputs
-(`flow/backend.mk`). The trials that led there are in the run record *The
-whole sign-off on the new window, mutant 21 and the ring clock*.
+(`flow/backend.mk`). The whole run W then failed `clocks` on one port
+register, the end of scan chain 1, a window pair bit on the tree's latest
+branch that drives `scan_out[1]`; the timing ECO now hangs a chain end that
+comes over 25 ps after the core clock's median on the nearest ungated leaf
+within 10 ps of it (`flow/timing_eco.tcl`). The trials that led there are in
+the run record *The whole sign-off on the new window, mutant 21 and the ring
+clock*.
 
 | Run | Commit | Result |
 | --- | --- | --- |
@@ -239,11 +246,14 @@ whole sign-off on the new window, mutant 21 and the ring clock*.
 | `signoff run --only parasitics,slack -j 2` | 4449ca2 layout | 36 of 37 items pass; the one failure was the pending row of the shift-mode hold, under which nothing failed (removed in 503631c); setup +1.6 ps, hold +4.2 ps |
 | S: `signoff run --only size,equiv,placement,macros,grid,routing,lvs,drc,parasitics,corners,slack,electrical,power,ir,gatesim -j 4` | 4449ca2 layout, rows of 503631c | 15 passed (SIGNOFF PARTIAL), 43 min beside run W; slack 36 of 36; cell area 20,495 um², wire 1,964,372 um, power 332.1 mW |
 | `make check-routed check-clock-tree check-vt-share check-place handoff-views check-handoff handoff-compare scan-shift-check equivalence-final` | 4449ca2 layout, rows of 503631c | all pass, with the clock tree's two SS misses listed (see the targets above) |
+| `make timing-eco-run` with the chain end's move | a7835ab | chain 1's end moved from a leaf at 400.5 ps to one near the median (351.8 ps), 39.6 um away; setup +7.7 ps, hold +11.9 and +8.2 ps, router DRC 0 (flow) |
+| S2: `signoff run --only parasitics,slack,electrical -j 2` | a7835ab layout | 3 passed; slack 36 of 36, setup +4.3 ps, hold +4.2 ps |
+| `make check-routed check-clock-tree check-vt-share scan-shift-check equivalence-final handoff-views check-handoff handoff-compare` | a7835ab layout | all pass; clock tree figures as on 4449ca2's layout; least port setup at a top 8.62 ps |
 
 Not run: the sign-off with the release bars on any layout, and on this
-commit's layout the sign-off's function checks (lock, design, bench,
-coverage, mutants, rtl, structure, crossings), the four audits, clocks,
-goals, faults, levels and record.
+commit's layout the sign-off's checks other than parasitics, slack and
+electrical (S2); S ran fifteen of them on the layout before the chain end's
+move, which differs by that one clock pin and its two rerouted nets.
 `runs/signoff.csv` is W's record, of the layout before the ring clock
 delay; S's figures lie within 2% of it, the limit of `record`: setup and hold
 3.9 and 4.6 ps off (2% of the period is 15.4 ps), cell area 1.2%, wire
