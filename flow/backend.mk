@@ -32,6 +32,10 @@ final: route
 # are routed only in it, and one such net detoured around the south shelf's
 # east end to 0.42 ns of slew, against 0.32 ns.
 eco: final
+	$(MAKE) --no-print-directory eco-run
+
+# From the final layout as it stands, without running the earlier stages
+eco-run:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/6_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_eco_in.sdc
@@ -59,7 +63,7 @@ eco: final
 ECO_SETUP_MARGIN := 8
 ECO_BUDGET_WRITER := scripts/handoff_sdc.tcl
 
-.PHONY: timing-eco timing-eco-run
+.PHONY: eco-run timing-eco timing-eco-run
 timing-eco: eco
 	$(MAKE) --no-print-directory timing-eco-run
 
@@ -98,6 +102,33 @@ timing-eco-run:
 	  run RUN_SCRIPT=$(abspath flow/timing_eco.tcl) RUN_LOG_NAME_STEM=6_0_timing_eco_round2
 	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-6_report
 	$(STOCK_FLOW) FLOW_VARIANT=timing_eco do-gds
+
+# Disk. The stages leave some 10 GB of databases, GDS and extractions, most
+# of which no later stage reads. CI removes them as it goes, each target only
+# what the steps after it do not read, so that a clean checkout's build stays
+# within a few GB. The reports stay.
+FLOW_ALL_RESULTS := $(FLOW_WORK)/results/asap7/pixel_packer
+FLOW_PRUNE_FILES := -name '*.odb' -o -name '*.gds' -o -name '*.spef' -o -name route.guide -o -name 6_final.def
+# PRUNE_VARIANT: a variant's results folder; PRUNE_KEEP: file names kept
+FLOW_PRUNE = test -d $(FLOW_ALL_RESULTS)/$(1) && \
+  find $(FLOW_ALL_RESULTS)/$(1) -maxdepth 1 -type f \( $(FLOW_PRUNE_FILES) \) $(foreach name,$(2),! -name $(name)) -delete && \
+  du -sh $(FLOW_ALL_RESULTS)/$(1)
+
+.PHONY: flow-prune-base-stages flow-prune-after-eco flow-prune-after-timing-eco
+# After the final layout: what the ECO starts from
+flow-prune-base-stages:
+	$(call FLOW_PRUNE,base,6_final.odb 6_final.spef)
+
+# After the ECO: what the timing ECO starts from
+flow-prune-after-eco:
+	$(call FLOW_PRUNE,base,)
+	$(call FLOW_PRUNE,eco,6_final.odb 6_final.spef)
+
+# After the timing ECO: the signed layout, which the checks, sign-off and
+# hand-off views read
+flow-prune-after-timing-eco:
+	$(call FLOW_PRUNE,eco,)
+	$(call FLOW_PRUNE,timing_eco,6_final.odb 6_final.spef 6_final.def 6_final.gds)
 
 CHECK_CLOCK_TREE = $(PYTHON) scripts/check_clock_tree.py --sdc $(FLOW_SOURCE_SDC) \
   $(addprefix --lef ,$(LAYOUT_LEFS)) --lib-dir $(KIT_LIB_DIR) --macro-lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib \
