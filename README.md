@@ -145,7 +145,7 @@ balance and the ECO's timing reference*).
 | `make margins` | where the routed layout's margin lies: port paths, setup by class, clock sinks, congestion and hold buffers by stage (`build/margins/`) |
 | `make power-figures` | block power by group and pictures of the static drop, from a sign-off run's tables (`SIGNOFF_OUT`) |
 | `make routed-images` | pictures of the routed layout |
-| `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
+| `make ci` | what CI runs (`.ci/run` installs the packages and calls it); it removes each layout stage's databases once no later step reads them (`make flow-prune-base-stages`, `flow-prune-after-eco`, `flow-prune-after-timing-eco`), so that its build stays under 7 GB, where the whole layout's results take about 15 GB |
 
 The tools the project needs: the team's synthesis, layout, simulation and
 equivalence tools (see `tools/README.rst`), OpenROAD and OpenROAD-flow-scripts
@@ -249,6 +249,7 @@ clock*.
 | `make timing-eco-run` with the chain end's move | a7835ab | chain 1's end moved from a leaf at 400.5 ps to one near the median (351.8 ps), 39.6 um away; setup +7.7 ps, hold +11.9 and +8.2 ps, router DRC 0 (flow) |
 | S2: `signoff run --only parasitics,slack,electrical -j 2` | a7835ab layout | 3 passed; slack 36 of 36, setup +4.3 ps, hold +4.2 ps |
 | `make check-routed check-clock-tree check-vt-share scan-shift-check equivalence-final handoff-views check-handoff handoff-compare` | a7835ab layout | all pass; clock tree figures as on 4449ca2's layout; least port setup at a top 8.62 ps |
+| `.ci/run` with an empty HOME, own clean checkout | aa4f2f4 (a7835ab's layout; CI removes the stage databases) | 24 passed, 0 failed, 51 min, beside the release run; its build peaked at 6.6 GB (read every 30 s), where CI on 26404cc, which kept every stage's results, ran out of disk after 25 min |
 
 Not run: the sign-off with the release bars on any layout, and on this
 commit's layout the sign-off's checks other than parasitics, slack and
