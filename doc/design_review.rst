@@ -223,8 +223,8 @@ release 1.0's hand-off and release run, read as an integrator would read
 them, which release 1.1 repairs by a timing ECO (run record *Release 1.1: a
 timing ECO on the release layout*). Rows C-17 to C-19 came after release
 1.1 and are mended by an RTL change, a constraint change and the locked
-limits, with a new layout (run record *Free window allocation and shift-mode
-hold on the ring crossing*). The RTL change alters the window's
+limits, with a new layout, release 1.2 (run records *Free window allocation and shift-mode
+hold on the ring crossing* and *Release 1.2: the new window signed off*). The RTL change alters the window's
 organization, so it had its own review, row W-1.
 
 .. list-table::
@@ -423,7 +423,9 @@ organization, so it had its own review, row W-1.
        that the clocks' gap needed at FF took the paths close to their
        setup bound at SS, and the sign-off read them 0.4 ps short.
      - ``slack`` in the shift mode at SS, TT and FF
-     - run; passes on the layout of 4449ca2 (``signoff run --only
+     - run; passes in release 1.2's release run (26404cc: hold +4.2 ps
+       over every path of both modes, shift setup +30.9 ps on the crossing
+       at SS) and on the layout of 4449ca2 (``signoff run --only
        parasitics,slack``), crossing hold +44.6 ps at FF by the router's
        timer with that run's parasitics; -0.396 ps on the layout before the
        ring clock delay (whole sign-off of 8d10c1c)
@@ -434,7 +436,8 @@ organization, so it had its own review, row W-1.
      - minor
      - The locked limits plan 82,000 cells, a bar of 123,000.
      - ``size``
-     - run; 112,450 cells, at most 123,000 (sign-off run P1)
+     - run; 112,452 cells, at most 123,000 (release 1.2's release run;
+       112,450 in sign-off run P1)
    * - W-1
      - Review of the window's free allocation
      - Cases worked through the new window: overflow or two quads in one

@@ -6,14 +6,15 @@ edge, the shader core on its east edge and the tile load/store engine on its
 north edge. These notes are for the shader-core owner and for chip
 integration. The ports and their protocols are in *Interface*, and the design
 behind the figures below is in *Specification*. The notes describe the
-hand-off of release 1.1, commit a2f13e6 (*Release 1.1* in the README). Its
-layout is that of release 1.0 (commit 921637a) with six cells resized in
-place on output paths of ``tls_rsp_data`` by release 1.1's timing ECO
-(``make timing-eco``), and nothing before that ECO changed. We call R1 the
-layout of commit faecf5d, on which the sign-off command first ran with
-``--release``. R1 and the release 1.0 layout are the same file up to the ECO
-of ``make eco``, whose hold repair added 8 hold buffers in release 1.0 where
-R1's added 2,420. Figures name the layout they come from.
+hand-off of release 1.2, commit 26404cc (*Release 1.2* in the README). Its
+window differs from release 1.1's: a quad goes into any free entry, and
+``quad_ready`` follows the count of held quads (*Interface*, *Quad input*).
+The block was synthesized and laid out again in the same frozen outline,
+with the same pins, and its layout is the one that ``make timing-eco``
+builds. Earlier layouts are named where a figure comes from one: release
+1.0 (commit 921637a), release 1.1 (a2f13e6), and R1, the layout of commit
+faecf5d, on which the sign-off command first ran with ``--release``.
+Figures without a name are release 1.2's.
 
 What the neighbours must do
 ---------------------------
@@ -22,7 +23,7 @@ In normal operation the block relies on its neighbours for the following.
 
 * The rasterizer offers quads on ``quad_valid`` and ``quad_desc`` and keeps
   to 300 ps of each cycle outside the block. ``quad_valid`` passes logic
-  before its first register and keeps only about 15 ps of setup slack inside
+  before its first register and keeps only about 16 ps of setup slack inside
   the block, so no time can be borrowed there.
 * The shader core registers the read and write-back ports at its own west
   edge in the order of the east pins (*East pins* below) and keeps to 290 ps
@@ -68,10 +69,13 @@ register at the pins through buffers alone. Seven inputs have logic before
 their first register: ``quad_valid``, ``wb_valid``, ``wb_slot_valid``,
 ``rd_credit``, ``tls_req_valid``, ``tls_rsp_ready`` and ``ring_in_valid``.
 ``tls_rsp_ready`` also drives the enable of the tile port's response clock
-gate, whose clock comes about 105 ps before the registers' mean, so that path
-has the least time inside the block. The neighbours must keep exactly to the
-outside shares above on these inputs, because no time is left to borrow on
-``quad_valid`` in particular (15 ps of setup slack at SS in sign-off). The
+gate, whose clock came about 105 ps before the registers' mean in release
+1.0, so that path has little time inside the block (23.4 ps of setup slack
+at the slow corner). The neighbours must keep exactly to the outside shares
+above on these inputs, because no time is left to borrow on ``quad_valid``
+in particular (16.0 ps of setup slack on ``quad_valid[4]`` at the slow
+corner; both in the router's timer on the hand-off netlist and SPEF, ``make
+handoff-compare`` in CI of aa4f2f4, which builds this layout). The
 block's own share, how it follows from the period, and the time each of
 these paths leaves are in *Specification*, section *Budgets*. Ports are timed
 with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
@@ -89,15 +93,22 @@ Clocks
 ``core_clk`` enters at the south end of the west edge. Its insertion delay
 inside the block is at most 380 ps and its skew at most 60 ps at every corner
 (340 ps and 40 ps planned), so that the block stays balanced with the shader
-core. R1 measures 368.6 ps and 55.4 ps at SS, 289.5 and 49.0 ps at TT and
-249.5 and 47.1 ps at FF (``make check-clock-tree``). The port budgets count
-from the mean clock arrival at the block's registers, 310.0 ps at the slow
-corner and 202.3 ps at the fast one in the release 1.0 layout
-(``flow/handoff_arrival.tcl``), so the shader core's and the load/store
-engine's port registers should see their clock at about the same time.
+core. Release 1.2 misses both limits at SS: it measures 403.2 ps and 65.2 ps
+there, 321.3 and 59.3 ps at TT and 279.6 and 57.2 ps at FF (``make
+check-clock-tree``; the two misses are listed in ``signoff/pending``, and
+release 1.1 had 368.6 and 55.4 ps at SS). The chip's tree must allow for the
+latest figure. The port budgets count from the mean clock arrival at the
+block's registers, 329.8 ps at the slow corner and 222.0 ps at the fast one
+(``flow/handoff_arrival.tcl`` in ``make handoff-views``, CI of aa4f2f4), so
+the shader core's and the load/store engine's port registers should see
+their clock at about the same time.
 
-``ring_clk`` (200 MHz) is asynchronous to ``core_clk`` and needs no balancing.
-In the ``shift`` mode both clocks run at 100 MHz.
+``ring_clk`` (200 MHz) is asynchronous to ``core_clk`` and needs no balancing
+in the ``func`` mode. Inside the block four buffers at its root delay it
+towards the core clock, so that in the ``shift`` mode, where both clocks
+come from the tester's one 100 MHz clock, the ring handshake's paths into the
+core meet hold; its mean register arrival is 234.5 ps at the slow corner and
+126.0 ps at the fast one, and its skew 1.8 ps at SS.
 
 East pins
 ---------
@@ -165,9 +176,10 @@ group has a pin every 0.1275 um in y on average.
 
 The color group spans 138.624 um and the depth group 138.628 um, 1,088 pins
 each, and the sideband 24.448 um with 193 pins, 2,369 east pins in all. The
-figures were measured in R1, from the pin table that
-``make handoff-views`` wrote of its final DEF. That table also shows every
-one of the 3,437 pins in its planned place of ``flow/pin_order.txt``.
+figures were measured from the pin table that ``make handoff-views`` wrote
+of the final DEF, in R1 and again in release 1.2 (CI of aa4f2f4), which
+places every pin where R1 did. That table also shows every one of the 3,437
+pins in its planned place of ``flow/pin_order.txt``.
 
 The shader's port registers should stand in the same order along its own
 west edge, each at about the y of its pin and with its pin on the same
@@ -196,8 +208,8 @@ only large term is the internal energy of the two clock pins, ``rclk`` and
 ``wclk``, 1.345 pJ at each rising and each falling edge, whatever the enables
 do. At 1.3 GHz that is 4 x 1.345 pJ x 1.3 GHz = 7.0 mW a macro, and with the
 view's leakage (0.13 mW) and the switching of its input pins (0.03 mW) the
-view gives 7.15 mW. A macro then draws 8.65 mW in the sign-off, 276.8 mW for
-the 32. The view's figure is not a model of this register file: the kit
+view gives 7.15 mW. A macro then draws 8.65 mW in the sign-off, about 277 mW
+for the 32. The view's figure is not a model of this register file: the kit
 gives every register file the same clock pin energy, and it does not change
 with the traffic.
 
@@ -210,8 +222,9 @@ each macro, and the grid is fed from the seven M9 straps across the die.
 Block power
 ~~~~~~~~~~~
 
-The sign-off command's power check of the release 1.1 layout gives 328.25 mW.
-The table gives it by group from the command's table of instance power, and
+The sign-off command's power check of the release 1.2 layout gives 332.09 mW
+(its release run). The table gives it by group from the command's table of
+instance power, and
 beside it the same run with each register file at the specification's 1.5 mW
 and nothing else (``make power-figures``, ``scripts/power_groups.py``). The
 clock tree, the registers and the logic do not depend on the register files'
@@ -225,45 +238,42 @@ figure.
      - Sign-off (Liberty and 1.5 mW a register file)
      - Register files at 1.5 mW alone
    * - Clock tree (clock buffers, trunk, macro clock buffers, clock gates)
-     - 2,303
-     - 11.0 mW (3.4%)
-     - 11.0 mW (11.1%)
+     - 2,460
+     - 11.9 mW (3.6%)
+     - 11.9 mW (11.5%)
    * - Registers (scan flops)
-     - 19,014
-     - 17.4 mW (5.3%)
-     - 17.4 mW (17.5%)
+     - 18,971
+     - 17.5 mW (5.3%)
+     - 17.5 mW (17.0%)
    * - Register files
      - 32
-     - 276.8 mW (84.3%)
-     - 48.0 mW (48.3%)
+     - 277.3 mW (83.5%)
+     - 48.0 mW (46.7%)
    * - Logic, buffers and hold buffers
-     - 267,279
-     - 23.0 mW (7.0%)
-     - 23.0 mW (23.1%)
+     - 276,691
+     - 25.5 mW (7.7%)
+     - 25.5 mW (24.8%)
    * - Block
-     - 288,628 with fill and taps
-     - 328.3 mW
-     - 99.4 mW
+     - 298,154 with fill and taps
+     - 332.1 mW
+     - 102.8 mW
 
 Both totals are estimates, since the register files have no power model.
 Glitch power is left out, because the activity comes from a run without cell
 delays. Until a model exists, chip power planning should use the sign-off
-figure, 328.3 mW, with 8.65 mW a register file spread over the macro's area.
+figure, 332.1 mW, with 8.65 mW a register file spread over the macro's area.
 It is the larger of the two, and it is the power at which the block's grid
-and static IR drop below were signed off. The specification's figure, 99.4
+and static IR drop below were signed off. The specification's figure, 102.8
 mW, is the block's power if a register file draws no more than 1.5 mW, and it
 can replace the other once a model confirms that.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Release 1.0's release run (commit 921637a) gives a worst static drop of
-12.9 mV (1.84%) on ``VDD`` and 17.8 mV (2.54%) on ``VSS``, against 21 mV.
-Release 1.1's timing ECO resized six cells and left the block's power at
-328.25 mW, so these figures hold for release 1.1 too. Its release run passed
-the same check. On R1 the worst points were an input buffer by the east edge
-(``VDD``) and the register file ``u_bank[6].u_sram1`` (``VSS``), at 1.83% and
-2.54%. The pictures show the worst drop of each 0.5 um square of the die,
+Release 1.2's release run gives a worst static drop of 17.6 mV (2.51%) on
+``VDD`` and 17.8 mV (2.54%) on ``VSS``, against 21 mV (release 1.0 had 1.84%
+and 2.54%). The pictures, from that run, show the worst drop of each 0.5 um
+square of the die,
 from dark blue (none) through green and yellow to red at the 21 mV limit,
 with the shelves' register files as grey columns (``scripts/ir_map.py``):
 
@@ -297,13 +307,11 @@ The minimum reset lengths are in *Interface*, section *Clocks and resets*.
 Deliverables
 ------------
 
-The views are those of the release 1.1 layout, the one that is signed off.
-In a checkout of a2f13e6 with an empty ``build/``, ``make handoff`` rebuilds
-the release 1.0 layout, runs release 1.1's timing ECO on it and writes the
-views into ``build/handoff/``. ``make handoff-views`` writes them again from
-the timing ECO's results as they stand. Both read the release's constraints,
-which ``make eco-constraints`` writes into ``build/eco/constraints/`` by
-applying ``eco/constraints.patch`` to a copy of ``constraints/``.
+The views are those of the release 1.2 layout, the one that is signed off.
+In a checkout of 26404cc with an empty ``build/``, ``make handoff`` builds
+the layout, with its ECO and timing ECO, and writes the views into
+``build/handoff/``. ``make handoff-views`` writes them again from the timing
+ECO's results as they stand. Both read the constraints in ``constraints/``.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +344,8 @@ applying ``eco/constraints.patch`` to a copy of ``constraints/``.
        the budgets' reference register at the corner written into the port
        delays
      - ``make handoff``, ``build/handoff/pixel_packer_MODE_CORNER.sdc``,
-       written by ``scripts/handoff_sdc.tcl`` from the release's patched copy
-       of the constraints in ``build/eco/constraints/``
+       written by ``scripts/handoff_sdc.tcl`` from the constraints in
+       ``constraints/``
    * - Pin table
      - every signal pin of the routed layout with its direction, edge,
        group, layer, centre in um and place along its edge, beside its
@@ -404,15 +412,15 @@ A few things to know when using them:
   files set propagated clocks.
 * Timed on the flat block (hand-off netlist and SPEF) in the router's
   timer, an SDC file gives no port more slack than the mode's own
-  constraints do. In release 1.1 no check in either mode or corner reads
+  constraints do. In release 1.2 no check in either mode or corner reads
   more than 0.01 ps more. Outputs read less by the credit for the clock path
   that the launching register shares with the reference register, which the
   mode's own constraints get because they name that register, and which
   plain SDC cannot carry (its size is given under *Timing views at the
   top*). OpenROAD, in which the sign-off command times the block, counts the
   outputs' maximum delays more kindly still, as described there. The least
-  slack at the block under a hand-off SDC file is 7.06 ps
-  (``tls_rsp_data[185]``, slow, ``func``). ``make handoff-compare`` times the
+  slack at the block under a hand-off SDC file is 8.65 ps
+  (``tls_rsp_data[160]``, slow, ``func``; CI of aa4f2f4). ``make handoff-compare`` times the
   flat block under each SDC file and fails if any port reads more than 2 ps
   more slack than under the mode's own constraints (``handoff_summary.txt``).
 
@@ -464,8 +472,8 @@ The budgets count from the mean clock arrival at the block's registers,
 which lies inside the view. A top gives its input and output delays from the
 arrival at the block's reference register (the register whose arrival is
 nearest the mean), counted from the clock edge at the block's clock port with
-the specification's driver on it. The release 1.0 layout gave these figures
-(``make handoff-compare``, ``arrival_*.tcl``):
+the specification's driver on it. Release 1.2 gives these figures
+(``make handoff-compare`` in CI of aa4f2f4, ``arrival_*.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -476,19 +484,17 @@ the specification's driver on it. The release 1.0 layout gave these figures
      - Fast, early
      - Fast, late
    * - ``core_clk``
-     - 286.8 ps
-     - 333.1 ps
-     - 187.8 ps
-     - 216.8 ps
+     - 307.5 ps
+     - 352.1 ps
+     - 206.3 ps
+     - 237.8 ps
    * - ``ring_clk``
-     - 119.4 ps
-     - 137.9 ps
-     - 74.8 ps
-     - 86.1 ps
+     - 219.3 ps
+     - 249.7 ps
+     - 118.1 ps
+     - 133.9 ps
 
-In release 1.1 the register nearest the mean is another register of the
-write port, whose late arrival at the slow corner is 1.3 ps earlier. ``make
-handoff-compare`` writes the release's own figures into
+``make handoff-compare`` writes them into
 ``build/backend/handoff_compare/arrival_CORNER_MODE.tcl``. An input's maximum
 delay adds the budget to the late figure and its minimum delay is the early
 one. An output's maximum delay counts from the early figure and its minimum
@@ -515,15 +521,16 @@ block's clock latency inside it. These are all of them:
      - asynchronous resets, whose wire to the first stage must be well inside
        a core cycle, and for which hold means nothing
      - keeps its own delay to the pin, beyond a ``BUFx2_ASAP7_75t_R`` driving
-       it, within what the block leaves: 429 ps (``core_rst_n``) and 406 ps
-       (``ring_rst_n``) at the slow corner, 466 and 455 ps at the fast one.
-       The 500 ps bound applied to the view reads 67 to 104 ps too much
+       it, within what the block leaves: 404 ps (``core_rst_n``) and 412 ps
+       (``ring_rst_n``) at the slow corner, 455 and 458 ps at the fast one.
+       The 500 ps bound applied to the view reads 109 to 213 ps too much
        slack, because the view's check holds the clock latency to the first
        stage.
    * - ``set_max_delay -ignore_clock_latency`` from the ring stop's crossing
        registers to ``core_clk`` and from the configuration registers'
        crossing registers to ``ring_clk``, with ``set_false_path -hold`` on
-       the same paths
+       the same paths in ``func``; in ``shift``, where both clocks come from
+       one tester clock, their hold is timed
      - the register ring handshake between the ring stop and the
        configuration registers, inside the block
      - 769 ps, one core cycle, in both modes
@@ -545,18 +552,19 @@ carry. The flat block credits the part of the clock path that each output's
 launch register shares with the reference register (clock reconvergence
 pessimism removal), which no top can see, since the neighbour's register
 shares no clock path inside the block. At a top, the outputs therefore read
-that credit worse than the flat block in the router's timer. In release 1.1
-it is 9.8 to 29.3 ps at the slow corner and up to 23.2 ps at the fast one.
+that credit worse than the flat block in the router's timer. In release 1.2
+it is 19.8 to 30.3 ps at the slow corner and 11.1 to 23.0 ps at the fast
+one.
 OpenROAD, in which the sign-off command times the block, counts an output's
 maximum delay from the reference register's late arrival instead and gives
 no credit, so there the flat outputs of R1 read 18.5 to 44.9 ps better than
 at the top (slow corner).
 
-Release 1.1's timing ECO sized the drivers of six ``tls_rsp_data`` outputs
-against budgets counted as a top counts them, so every port meets its budget
-at a top timed from the views, at both corners and in both modes. The least
-slacks at such a top (``make handoff-compare`` in CI of a2f13e6 and in the
-release run's checkout):
+The timing ECO (``make timing-eco``, two rounds) sizes the drivers of port
+paths against budgets counted as a top counts them, so every port meets its
+budget at a top timed from the views, at both corners and in both modes.
+The least slacks at such a top (``make handoff-compare`` in CI of
+aa4f2f4):
 
 .. list-table::
    :header-rows: 1
@@ -565,25 +573,26 @@ release run's checkout):
      - Least slack
      - Port and corner
    * - Output setup
-     - 6.95 ps
-     - ``tls_rsp_data[185]``, slow, ``func``
+     - 8.62 ps
+     - ``tls_rsp_data[158]``, slow, ``func``
    * - Input setup
-     - 32.02 ps
-     - ``tls_req_data[221]``, slow, ``func``
+     - 14.73 ps
+     - ``tls_req_data[191]``, slow, ``func``
    * - Output hold
-     - 24.45 ps
-     - fast
+     - 15.10 ps
+     - ``rd_slot_valid[2]``, fast
    * - Input hold
-     - 9.97 ps
-     - fast
+     - 9.64 ps
+     - ``quad_desc[209]``, fast
 
 The top times scan shift with the same view, under the ``shift`` mode's
 constraints at its own ports (both clocks at 10 ns, 40% budgets, ``scan_en``
 timed with the shift budget). Case analysis on ``scan_en`` in ``func`` does
 not reach inside the view, whose arcs hold the functional and the scan paths
 alike, so a shift-mode view is not needed. In ``shift`` every setup slack at
-the top is over 3.7 ns, ``scan_en``'s among them, and the hold checks are
-those of the functional mode.
+the top but the reset bounds' is over 3.6 ns, ``scan_en``'s among them
+(3,646 ps at the slow corner), and the hold checks are those of the
+functional mode.
 
 ``make handoff-compare`` times a top that instantiates the view, with the
 budgets, drivers and loads of each mode at its ports, against the flat block
@@ -594,35 +603,32 @@ the output credit above and the reset bounds, every port agrees within 2 ps,
 except inputs whose wire inside the block is long (6 to 20 fF, at
 ``quad_desc`` and ``wb_data`` mostly). Liberty gives that wire to the top as a
 lumped capacitance, so the top's driver sees the whole of it and the pin
-another slew, and in the release 1.0 layout 130 such inputs at the slow
-corner and 183 at the fast one read up to 7.2 ps worse at setup and 7.2 ps
-better at hold. The setup of ``quad_valid[0]`` and ``quad_valid[1]`` read
-3.4 ps better at the slow corner there, for a cause not found
-(``flow/handoff_listed.txt``). The clock tree arcs agree with the flat
-block's register arrivals within 0.2 ps. In release 1.1, 3,659 of the 6,870
-checks at the slow corner in ``func`` agree within 2 ps, and every other
-check has one of the causes above.
+another slew, and in release 1.2 296 such inputs at the slow corner and
+367 at the fast one read up to 10.5 ps worse at setup and 10.8 ps better at
+hold. In the release 1.0 layout the setup of ``quad_valid[0]`` and
+``quad_valid[1]`` read 3.4 ps better at the slow corner, for a cause not
+found (``flow/handoff_listed.txt``); in release 1.2 no check needs that
+list. The clock tree arcs agree with the flat block's register arrivals
+within 0.2 ps. In release 1.2, 3,276 of the 6,870 checks at the slow corner
+in ``func`` agree within 2 ps, and every other check has one of the causes
+above.
 
 Status
 ------
 
 .. admonition:: Signed off
 
-   Release 1.1 is commit a2f13e6, with the RTL frozen at commit f4d9ab5. Its
-   whole sign-off with the release bars, from a clean checkout with an empty
-   ``build/``, gave SIGNOFF PASS with 30 checks passed, and the project's own
-   checks passed after it. The README's *Release 1.1* and the run record
-   *Release 1.1: a timing ECO on the release layout* give the runs behind
-   these views. The register files' timing, and the block's power and IR
-   drop, are estimates, because the SRAMs have only a typical timing view and
-   no power model. One mutant of the testbench's second draw survives and is
-   equivalent at the ports, as ``signoff/pending`` of a2f13e6 explains. The
-   head of the repository holds a newer layout, with the window's free-entry
-   allocation, that has not been signed off or handed off, so these notes
-   describe release 1.1. Two faults of release 1.1 are known
-   (*Design review*, C-17 and C-18). Its window can hold ``quad_ready`` low
-   with as few as four quads held, when those quads are blocked behind
-   write-backs and sit in one of its eight columns of four, so the rasterizer
-   then waits for those write-backs. Its shift mode does not time hold on the
-   ring stop's crossing paths into the core, so a capture pattern through
-   them is unverified.
+   Release 1.2 is commit 26404cc. Its whole sign-off with the release bars,
+   from a clean checkout with an empty ``build/``, gave SIGNOFF PASS with 28
+   checks passed, and the project's own checks passed after it. The README's
+   *Release 1.2* and the run record *Release 1.2: the new window signed off*
+   give the runs behind these views. The register files' timing, and the
+   block's power and IR drop, are estimates, because the SRAMs have only a
+   typical timing view and no power model. Open items, listed in
+   ``signoff/pending``: core_clk's insertion delay and skew at SS (403.2 ps
+   and 65.2 ps, against 380 and 60; *Clocks*), the floorplan's starting
+   utilization (59.8%, against 56%), and one mutant of the testbench's second
+   draw, equivalent at the ports. Release 1.1's two known faults (*Design
+   review*, C-17 and C-18) are mended in release 1.2: the window takes eight
+   quads whenever at most 24 are held, wherever they sit, and the shift mode
+   times hold on the ring stop's crossing paths into the core.

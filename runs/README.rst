@@ -310,6 +310,16 @@ that decided something is named in the last column.
      - 0
      - as S's, one clock pin moved
      - *The whole sign-off on the new window*
+   * - Release 1.2: release run R2 from a clean checkout
+     - 79a346c (release commit 26404cc)
+     - synthesis to timing ECO and GDS; whole sign-off with the release bars: SIGNOFF PASS, 28 passed
+     - +7.7 (flow); sign-off +4.284
+     - 0 (flow)
+     - +11.9 SS, +8.2 FF (flow); sign-off +4.218
+     - not read
+     - 0
+     - 20,495 (sign-off R2)
+     - *Release 1.2: the new window signed off*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a plain
 whole run ends, or for some checks by ``signoff run --only ... --record``. The

@@ -8,82 +8,74 @@ buffer from the north edge, and a register ring on the west edge carries
 configuration and counters. It is one flat level in ASAP7, with `core_clk` at
 1.3 GHz (769 ps) and `ring_clk` at 200 MHz.
 
-![Routed layout at this commit, not signed off (make routed-images)](runs/images/routed.png)
+![Routed layout of release 1.2 (make routed-images)](runs/images/routed.png)
 
-**Status: not signed off at this commit. The last signed-off release is
-1.1, commit a2f13e6, and it is what is handed off.** Since release 1.1 the
-window's RTL changed, so that quads go into any free entry and `quad_ready`
-counts held quads (the old window refused quads with 28 of its 32 entries
-empty), the shift mode times hold on the ring handshake's crossing paths,
-and the locked limits plan 82,000 cells. The block was synthesized and laid
-out again in the frozen outline, with release 1.1's timing ECO, now in two
-rounds, and with the ring clock delayed at its root towards the core clock,
-so that the crossing meets hold in the shift mode, and with a scan chain
-end that came late on the tree moved to a leaf near the median
-(*After release 1.1*).
-The whole sign-off ran once, as a plain run with `--record`, on the layout
-before the ring clock delay (commit 8d10c1c): SIGNOFF FAIL, 26 passed: `clocks` failed on
-core_clk's port skew at SS (41.6 ps against 38.45 ps, one window pair bit of
-3,401 port registers), and `slack` was open on the shift-mode hold that the
-ring clock delay now mends (-0.396 ps); every other check passed, the four
-audits, coverage, mutants and the DRC deck among them, and so did the own
-checks. On the layout before the chain end's move (4449ca2) fifteen of
-the sign-off's checks were run, its layout, timing, power, IR, DRC and
-gate-level simulation checks among them, and all passed; on this commit's
-layout its parasitics, slack and electrical checks pass (setup +4.3 ps, hold
-+4.2 ps), and the project's own measure puts the latest port register 24.7
-ps after the mean. The sign-off's function checks, the four audits and
-`clocks`, goals, faults, levels and record, and a run with the release
-bars, have not been run on this commit's layout. Misses, listed in
-`signoff/pending`: the starting utilization of the new netlist in the frozen
-outline (59.8%, target 56%), core_clk's insertion and skew at SS (403.2 and
-65.2 ps, limits 380 and 60), and one mutant of the second draw that is equivalent at the ports. Register-file timing, power and drop are
-estimates, because the SRAMs have only a typical timing view and no power
-model. The run records are in `runs/`.
+**Status: signed off. Release 1.2 is commit 26404cc, and it is what is
+handed off.** Its whole sign-off with the release bars (`make signoff
+SIGNOFF_BARS=--release`), from a clean checkout with `build/` empty, gave
+SIGNOFF PASS with 28 checks passed, and the project's own checks passed
+after it (run R2, *Release 1.2*). Since release 1.1 the window's RTL
+changed, so that quads go into any free entry and `quad_ready` counts held
+quads (the old window refused quads with 28 of its 32 entries empty), the
+shift mode times hold on the ring handshake's crossing paths, and the
+locked limits plan 82,000 cells. The block was synthesized and laid out
+again in the frozen outline, with the ring clock delayed at its root towards
+the core clock, the timing ECO in two rounds, and scan chain ends that come
+late on the tree moved to a leaf near the median (*After release 1.1*).
+Misses, listed in `signoff/pending` and not judged by the sign-off command:
+the starting utilization of the new netlist in the frozen outline (59.8%,
+target 56%), core_clk's insertion and skew at SS (403.2 and 65.2 ps, limits
+380 and 60), and one mutant of the second draw that is equivalent at the
+ports. Register-file timing, power and drop are estimates, because the SRAMs
+have only a typical timing view and no power model. Later commits change
+CI's disk use (the layout is the same) and documents only. The run records
+are in `runs/`.
 
 ## Targets against results
 
-Figures are of the layout that `make timing-eco` builds at this commit
-(the flow with the ring clock delay, commit 1b48c77, the timing ECO in two
-rounds, 4449ca2, whose rebuild gave the same routed DEF byte for byte, and
-the chain end's move in the timing ECO, a7835ab) unless they name another. Run W is the whole sign-off, `make signoff`, on
+Figures are of release 1.2's layout, which `make timing-eco` builds at this
+commit (the flow with the ring clock delay, commit 1b48c77, the timing ECO in
+two rounds, 4449ca2, and the chain end's move in the timing ECO, a7835ab;
+the release run and CI of aa4f2f4 built the same routed DEF byte for byte),
+unless they name another. Run R2 is release 1.2's release run, `make signoff
+SIGNOFF_BARS=--release` on a clean checkout of 26404cc. Run W is the whole sign-off, `make signoff`, on
 the layout of 8d10c1c, which is the layout of c8529b9: the same flow before
 the ring clock delay and one round of the timing ECO. Run S is `signoff run
 --only size,equiv,placement,macros,grid,routing,lvs,drc,parasitics,corners,slack,electrical,power,ir,gatesim`
 on the layout of 4449ca2, and run S2 is `signoff run --only
-parasitics,slack,electrical` on this commit's layout. Runs P1 and P2 are the
+parasitics,slack,electrical` on release 1.2's layout. Runs P1 and P2 are the
 partial sign-off runs of *After release 1.1*. "flow" marks the flow's own
-extraction, and the rest are the project's own checks. Release 1.1 is the
-last signed-off layout (commit a2f13e6).
+extraction, and the rest are the project's own checks; R2 ran these after the
+sign-off command as `make signoff` does.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Quads per beat L | 4 to 8 | 4 | *Trial synthesis* |
-| Cells | about 82,000 (estimate), at most 123,000 | 115,424 at synthesis; 112,452 as the size check counts them, buffers and ties aside | `make synth`; S, size |
-| Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um²; 59.8% at the floorplan, a miss listed in `signoff/pending` (55.5% with the netlist it was frozen for) | `make check-floorplan`, W, goals |
-| Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload`; W, goals |
+| Cells | about 82,000 (estimate), at most 123,000 | 115,424 at synthesis; 112,452 as the size check counts them, buffers and ties aside | `make synth`; R2, size |
+| Outline | 2:1, 56% at the floorplan, die at most 46,840.03 um² (frozen) | 152.982 x 306.180 um, 46,840.03 um²; 59.8% at the floorplan, a miss listed in `signoff/pending` (55.5% with the netlist it was frozen for) | `make check-floorplan`, R2, goals |
+| Sustained workload | at least 750 x L quads per kcycle | 4,000 (goal 3,000) | bench, `test=workload`; R2, goals |
 | Window room | eight quads taken whenever at most 24 are held | `quad_ready` right in every checked cycle of every run; 608 quads (L = 4) and 872 (L = 8) taken in 150 cycles with four blocked quads held | bench, every run; `test=window_room` |
-| Coverage | 90% of lines and branches | 762 of 762 lines, 203 of 203 branches, no exclusion | W, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | default draw 30 of 30 and 20 of 20 (mutant 21 caught by the new slot 0 phase of `test=close`); second draw (`--seed 2`) 30 of 30 and 19 of 20, the survivor being the equivalent one in `signoff/pending`; third draw (`--seed 3`) 30 of 30 and 19 of 20 (mutant 109, the ring stop's write data loaded at every edge; `test=ring` now catches a copy of it) | W, mutants; `--only mutants --seed 2` and `--seed 3` at 5e9c92b |
+| Coverage | 90% of lines and branches | 762 of 762 lines, 203 of 203 branches, no exclusion | R2, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | default draw 30 of 30 and 20 of 20 (R2 and W; mutant 21 caught by the new slot 0 phase of `test=close`); second draw (`--seed 2`) 30 of 30 and 19 of 20, the survivor being the equivalent one in `signoff/pending`; third draw (`--seed 3`) 30 of 30 and 19 of 20 (mutant 109, the ring stop's write data loaded at every edge; `test=ring` now catches a copy of it) | R2, W, mutants; `--only mutants --seed 2` and `--seed 3` at 5e9c92b |
 | Read latency, every bank | at most 6 cycles, equal | 4 cycles in all 8 banks | bench, `test=latency` |
 | Write latency, every bank | at most 4 cycles | 3 cycles in all 8 banks | bench, `test=latency` |
 | Setup at SS, placed | about -38 ps (5% of the period) | +6.3 ps, TNS 0 | flow, `3_place_timing.rpt` |
-| Setup and hold, routed | 0 ps | setup +4.3 ps (func, SS, input `tls_req_data[136]`), hold +4.2 ps (FF, both modes), over SS, TT and FF in both modes (S2; S on the layout of 4449ca2: +1.6 and +4.2 ps, and gate-level simulation of its routed netlist passes); flow: setup +7.7 ps at SS against the budgets that a top times, hold +11.9 ps at SS and +8.2 ps at FF; W on the layout before the ring clock delay: setup +5.46 ps, hold -0.396 ps (shift, FF, the ring crossing, then listed) | S2, slack; S; `make check-routed`; W |
-| Shift-mode hold on the ring crossing | 0 ps | met: least hold on the crossing +44.6 ps at FF (`timeout[14]`, the router's timer with S's parasitics, which gives S's least hold of all to 0.02 ps), setup bound +30.9 ps at SS; -0.396 ps on the layout before the ring clock delay (W) | S, slack; W |
-| Port skew at port registers | 5% of the period, 38.45 ps, in the functional mode | 24.7 ps at SS on this commit's layout by the router's timer with S2's parasitics, latest `u_bank[2].g_read[3].data_register[62]` (not run by the sign-off, whose check waits on its audits); W's layout failed: 41.6 ps at SS on `u_window.g_pair_row[12].g_pair[18].g_stored.age_bit`, the end of scan chain 1, which drives `scan_out[1]` (the same measure there gives 42.5 ps, and 42.4 ps on the layout of 4449ca2); ring_clk 2.0 ps (W) | own measure; W, clocks |
-| Router DRC | 0 | 0 after routing, after the ECO and after both rounds of the timing ECO | flow, `make check-routed` |
-| SLVT share | at most 25% | 15.5% of 146,159 cells | `make check-vt-share` |
-| Clock insertion, skew | 380 ps, 60 ps at every corner | core_clk 403.2 and 65.2 ps at SS, two misses listed in `signoff/pending`; 321.3 and 59.3 ps at TT, 279.6 and 57.2 ps at FF (layout of c8529b9: 388.9 and 67.8 ps at SS; release 1.1: 368.6 and 55.4 ps); ring_clk 250.9 and 1.8 ps at SS | `make check-clock-tree` |
-| Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` (W) |
-| Scan shift | every chain shifts | 33 chains, 18,971 flops, longest 588, 4,624 bits, 716 cycles, no mismatch | `make scan-shift-check` |
-| Final netlist against the RTL | equivalent | EQUIVALENT | `make equivalence-final` |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over in either mode at any corner; worst slew 0.2781 ns at SS, worst load 13.43 fF against 23.04 | S2 and S, electrical |
-| Static IR drop per rail | 3% | 2.51% (VDD, 17.6 mV), 2.54% (VSS, 17.8 mV), an estimate | S, ir |
-| Power | none (estimate for chip planning) | 332.1 mW at TT on `test=workload` as the sign-off command counts it (release 1.1: 328.25 mW; estimates) | S, power |
-| DRC | no class beyond a stock block's | no judged marker in one draw of 100 of the 496 windows (258 rules); 91,931 markers in 14 rules that stock blocks break too (W, on the layout before the ring clock delay: none judged, 90,061 unjudged) | S, drc; W, drc |
-| Whole sign-off with release bars | SIGNOFF PASS | not run. W (plain, `--record`, layout before the ring clock delay): SIGNOFF FAIL, 26 passed; `clocks` failed (core_clk's port skew, below), `slack` open (the listed shift-mode hold); release 1.1 (a2f13e6): SIGNOFF PASS, 30 passed | `make signoff SIGNOFF_BARS=--release` |
-| Ports at a top timed from the hand-off views | every port meets its budget | every port at both corners in both modes; least setup 8.62 ps at SS (`tls_rsp_data[158]`, output) and 14.73 ps (`tls_req_data[191]`, input); after one round of the timing ECO two outputs missed by up to 6.64 ps at a top in the flow's report | `make handoff-compare` |
-| Hand-off SDC against the sign-off's constraints | no port more than 2 ps kinder | none more than 0.01 ps kinder, both modes and corners | `make handoff-compare` |
+| Setup and hold, routed | 0 ps | setup +4.284 ps (func, SS, input `tls_req_data[136]`), hold +4.218 ps (FF, both modes), over SS, TT and FF in both modes (R2; S2 gave the same); gate-level simulation of the routed netlist passes; flow: setup +7.7 ps at SS against the budgets that a top times, hold +11.9 ps at SS and +8.2 ps at FF; W on the layout before the ring clock delay: setup +5.46 ps, hold -0.396 ps (shift, FF, the ring crossing, then listed) | R2, slack, gatesim; `make check-routed`; W |
+| Shift-mode hold on the ring crossing | 0 ps | met: hold in the shift mode +4.2 ps at FF over every path (R2); least hold on the crossing +44.6 ps at FF (`timeout[14]`, the router's timer with S's parasitics, which gives S's least hold of all to 0.02 ps), setup bound +30.9 ps at SS; -0.396 ps on the layout before the ring clock delay (W) | R2, slack; S; W |
+| Port skew at port registers | 5% of the period, 38.45 ps, in the functional mode | 27.7 ps at SS, 24.3 ps at TT and 21.8 ps at FF, latest `u_bank[2].g_read[3].data_register[62]`, none of 3,401 port registers over; ring_clk 2.1 ps (R2); W's layout failed: 41.6 ps at SS on `u_window.g_pair_row[12].g_pair[18].g_stored.age_bit`, the end of scan chain 1, which drives `scan_out[1]` | R2, clocks; W |
+| Router DRC | 0 | 0 after routing, after the ECO and after both rounds of the timing ECO | flow, `make check-routed` (R2) |
+| SLVT share | at most 25% | 15.5% of 146,159 cells | `make check-vt-share` (R2) |
+| Clock insertion, skew | 380 ps, 60 ps at every corner | core_clk 403.2 and 65.2 ps at SS, two misses listed in `signoff/pending`; 321.3 and 59.3 ps at TT, 279.6 and 57.2 ps at FF (layout of c8529b9: 388.9 and 67.8 ps at SS; release 1.1: 368.6 and 55.4 ps); ring_clk 250.9 and 1.8 ps at SS | `make check-clock-tree` (R2) |
+| Four-state reset | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state four-state-netlist` (R2) |
+| Scan shift | every chain shifts | 33 chains, 18,971 flops, longest 588, 4,624 bits, 716 cycles, no mismatch | `make scan-shift-check` (R2) |
+| Final netlist against the RTL | equivalent | EQUIVALENT (the sign-off's `rtl` proves 18,965 of 18,971 registers and leaves 6 bits of `u_config_regs.core_read_data` to 64 random runs) | `make equivalence-final` (R2); R2, rtl |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | no pin over in either mode at any corner; worst slew 0.2781 ns at SS, worst load 13.43 fF against 23.04 | R2, electrical |
+| Static IR drop per rail | 3% | 2.51% (VDD, 17.6 mV), 2.54% (VSS, 17.8 mV), an estimate | R2, ir |
+| Power | none (estimate for chip planning) | 332.09 mW at TT on `test=workload` as the sign-off command counts it, 102.8 mW with each register file at the specification's 1.5 mW alone (release 1.1: 328.25 mW; estimates) | R2, power; `make power-figures` on R2's tables |
+| DRC | no class beyond a stock block's | no judged marker in one draw of 100 of the 496 windows (258 rules); 91,930 markers in 14 rules that stock blocks break too | R2, drc |
+| Whole sign-off with release bars | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: lock (no copy of the locked limits beside the clean checkout; `signoff run --only lock` in the working checkout of 2dc86c2, whose limits file is 26404cc's, passes 2 of 2), frozen, antenna, rebuilt, levels, faults; `record` 18 of 18 within 2% of W's record; the own checks pass after it; 3 h 11 min | R2: `make signoff SIGNOFF_BARS=--release` on a clean checkout of 26404cc |
+| Ports at a top timed from the hand-off views | every port meets its budget | every port at both corners in both modes; least setup 8.62 ps at SS (`tls_rsp_data[158]`, output) and 14.73 ps (`tls_req_data[191]`, input), least hold 9.64 ps at FF (`quad_desc[209]`, input) | `make handoff-compare` (CI of aa4f2f4) |
+| Hand-off SDC against the sign-off's constraints | no port more than 2 ps kinder | none more than 0.01 ps kinder, both modes and corners | `make handoff-compare` (CI of aa4f2f4) |
 | `scan_en` in the shift mode | timed with its budget | setup 3,619.51 ps at SS, hold 102.80 ps at SS and 21.34 ps at FF; 19,576 pins, 1,038 buffers, worst slew 243.2 ps at SS (layout of 277b028, before both timing ECO rounds and the ring clock delay) | `make scan-enable-report` (277b028) |
 
 ## RTL freeze
@@ -251,14 +243,43 @@ clock*.
 | `make check-routed check-clock-tree check-vt-share scan-shift-check equivalence-final handoff-views check-handoff handoff-compare` | a7835ab layout | all pass; clock tree figures as on 4449ca2's layout; least port setup at a top 8.62 ps |
 | `.ci/run` with an empty HOME, own clean checkout | aa4f2f4 (a7835ab's layout; CI removes the stage databases) | 24 passed, 0 failed, 51 min, beside the release run; its build peaked at 6.6 GB (read every 30 s), where CI on 26404cc, which kept every stage's results, ran out of disk after 25 min |
 
-Not run: the sign-off with the release bars on any layout, and on this
-commit's layout the sign-off's checks other than parasitics, slack and
-electrical (S2); S ran fifteen of them on the layout before the chain end's
-move, which differs by that one clock pin and its two rerouted nets.
 `runs/signoff.csv` is W's record, of the layout before the ring clock
-delay; S's figures lie within 2% of it, the limit of `record`: setup and hold
-3.9 and 4.6 ps off (2% of the period is 15.4 ps), cell area 1.2%, wire
-length 0.4% and power 0.2% under W's. `make margins` was not run.
+delay; the release run R2 compared its figures with it (*Release 1.2*).
+`make margins` was not run on release 1.2's layout.
+
+## Release 1.2
+
+Release 1.2 is commit 26404cc: the window's free-entry allocation, the shift
+mode's hold on the ring crossing and the locked limits of 82,000 planned
+cells (*After release 1.1*), synthesized and laid out again in the frozen
+outline. It is signed off and handed off. The release run was made from a
+clean checkout with `build/` empty, on the machine of 15 cores and 48 GB,
+with the sign-off command at `-j 4`:
+
+| Run | Commit | Result |
+| --- | --- | --- |
+| R2: `make signoff SIGNOFF_BARS=--release` | 26404cc | SIGNOFF PASS, 28 passed; not applicable: lock (no copy of the locked limits beside that checkout), frozen (the configuration freezes nothing, the layout being new), antenna, rebuilt, levels, faults; `record` 18 of 18 within 2% of `runs/signoff.csv` (setup +4.284 ps against W's +5.457, hold +4.218 against -0.396, 2% of the period being 15.4 ps; power 332.09 against 332.72 mW; cell area 20,495 against 20,738 um²); own checks pass; 3 h 11 min |
+| `signoff run --only lock` in the working checkout | 2dc86c2 (the limits file of 26404cc) | 2 of 2 items pass |
+| `.ci/run` with an empty HOME, own clean checkout, beside R2 | aa4f2f4 (26404cc with CI's disk use; the same routed DEF byte for byte) | 24 passed, 0 failed, 51 min; among them `make handoff-views check-handoff check-handoff-bad handoff-compare handoff-compare-bad handoff-sdc-kinder-bad`: every port meets its budget at a top at both corners in both modes (least 8.62 ps), none of the hand-off SDC more than 0.01 ps kinder |
+| `make routed-images`, `make power-figures` on R2's checkout and tables | 26404cc | the routed picture above and the drop pictures in *Integration notes* |
+
+The whole run took 3 h 11 min: about 10 minutes to rebuild synthesis,
+layout and both ECOs, 2 h 58 min for the sign-off command, of which the two
+audits at SS, on which `sdc`, `exceptions`, `clocks` and `constrained` wait,
+took the whole (those four ended at 10,664 s), and 4 minutes for the own
+checks. CI ran beside it for 51 minutes. With `patience = 7` each audit has
+420 minutes, 2.36 times this run's 178. The run record is *Release 1.2: the
+new window signed off*.
+
+The release's hand-off is described in *Integration notes*. Open at release
+1.2, listed in `signoff/pending`: the floorplan's starting utilization
+(59.8%, target 56%), core_clk's insertion and skew at SS (403.2 and 65.2
+ps, limits 380 and 60), and mutant 105 of the second draw, equivalent at the
+ports. *What is not checked* below lists the gaps.
+
+To rebuild release 1.2, check out 26404cc with an empty `build/` and run
+`make handoff` for the views and `make signoff SIGNOFF_BARS=--release` for
+its release run; its layout is in `results/asap7/pixel_packer/timing_eco`.
 
 ## Release 1.1
 
@@ -313,13 +334,13 @@ timing checks beside them).
 Release 1.1 has `patience = 5`, which gives each audit 300 minutes, 1.6
 times the longer one of its release run, so it leaves less room than a
 machine twice as slow needs. The commit after it sets `patience = 7` (420
-minutes) for the next release run; no release run has been made with it
-(`runs/r12_release_1_1.rst`).
+minutes), which release 1.2's run used: 2.36 times its audits' 178 minutes
+(`runs/r12_release_1_1.rst`, *Release 1.2*).
 
 Open at release 1.1: mutant 105 of the second mutant draw, equivalent at
 the ports and listed in `signoff/pending`; and the audits' time-out, which in
-release 1.1's own run was 1.6 times the audit's time, not twice, until a
-release run with `patience = 7` shows otherwise. *What is not checked* below lists
+release 1.1's own run was 1.6 times the audit's time, not twice (2.36 times
+in release 1.2's run, with `patience = 7`). *What is not checked* below lists
 the gaps, among them the DRC windows that no draw has checked, the register
 files' estimates, and the pair bits of the packer's rank that `test=close`
 does not reach.
@@ -384,13 +405,14 @@ These gaps stand with the sign-off above and are not covered by any run:
   for them, and have only a typical timing view (derated by 10%) and no power
   model. Their timing, the block's power and the IR drop are estimates.
 - The sign-off command's DRC deck runs on 100 of the die's 496 windows a run.
-  On the release layout it passed in nine draws (the release run and `--only
-  drc --seed 2` to `--seed 9`). Draws may overlap, and the command does not
+  On release 1.2's layout it passed in one draw, the default one (R2);
+  release 1.0's layout passed nine (its release run and `--only drc --seed 2`
+  to `--seed 9`). Draws may overlap, and the command does not
   report which windows it drew, so some windows of the die may never have
   been checked.
 - Its equivalence check of the final netlist rests on 20,000 random cycles for
-  5 of 63,219 compare points (`u_config_regs.core_read_data`), so it is not a
-  full proof there. The project's own proof (`make equivalence-final`) holds
+  6 of 63,090 compare points (`u_config_regs.core_read_data`, R2), so it is
+  not a full proof there. The project's own proof (`make equivalence-final`) holds
   `scan_en` at 0 and leaves the scan outputs out.
 - One set of RC rules serves the slow and the fast corner, so the two SPEF
   views carry the same values.
@@ -448,17 +470,16 @@ These gaps stand with the sign-off above and are not covered by any run:
 - The flow's extraction reads hold on the ring crossing about 10 ps kinder
   than the sign-off's. The ring clock delay leaves the crossing 44.6 ps of
   hold at FF as the router's timer reads it with the sign-off's parasitics,
-  and the sign-off's slack check passes (run S); the sign-off's own figure
+  and the sign-off's slack check passes (runs S and R2); the sign-off's own figure
   for the crossing alone is not in its report, which lists the ten worst
   ends.
 - The hand-off Liberty cannot carry the reset bounds, which ignore clock
   latency, nor the flat block's credit for the clock path that an output's
-  launch register shares with the budgets' reference register (9.8 to 29.3
-  ps at SS on the release 1.1 layout); *Integration notes* list both. Inputs
-  with a long wire inside the block read up to 7.2 ps off at a top, and two
-  inputs 3.3 ps for a cause not found (`flow/handoff_listed.txt`). At a top
-  every port meets its budget, the least being `tls_rsp_data[185]` at 6.95
-  ps of setup at SS (`make handoff-compare` of the release 1.1 layout).
+  launch register shares with the budgets' reference register (19.8 to 30.3
+  ps at SS on release 1.2's layout); *Integration notes* list both. Inputs
+  with a long wire inside the block read up to 10.8 ps off at a top. At a
+  top every port meets its budget, the least being `tls_rsp_data[158]` at
+  8.62 ps of setup at SS (`make handoff-compare` in CI of aa4f2f4).
 - The hand-off SDC check compares the flat block under the hand-off SDC with
   the flat block under the mode's own constraints, both timed by the router's
   timer, not with the sign-off command's own timing. The sign-off command's
