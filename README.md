@@ -261,6 +261,7 @@ with the sign-off command at `-j 4`:
 | R2: `make signoff SIGNOFF_BARS=--release` | 26404cc | SIGNOFF PASS, 28 passed; not applicable: lock (no copy of the locked limits beside that checkout), frozen (the configuration freezes nothing, the layout being new), antenna, rebuilt, levels, faults; `record` 18 of 18 within 2% of `runs/signoff.csv` (setup +4.284 ps against W's +5.457, hold +4.218 against -0.396, 2% of the period being 15.4 ps; power 332.09 against 332.72 mW; cell area 20,495 against 20,738 um²); own checks pass; 3 h 11 min |
 | `signoff run --only lock` in the working checkout | 2dc86c2 (the limits file of 26404cc) | 2 of 2 items pass |
 | `.ci/run` with an empty HOME, own clean checkout, beside R2 | aa4f2f4 (26404cc with CI's disk use; the same routed DEF byte for byte) | 24 passed, 0 failed, 51 min; among them `make handoff-views check-handoff check-handoff-bad handoff-compare handoff-compare-bad handoff-sdc-kinder-bad`: every port meets its budget at a top at both corners in both modes (least 8.62 ps), none of the hand-off SDC more than 0.01 ps kinder |
+| `.ci/run` with an empty HOME, own clean checkout | e1c5e98 (release 1.2's records and documents) | 24 passed, 0 failed, 52 min |
 | `make routed-images`, `make power-figures` on R2's checkout and tables | 26404cc | the routed picture above and the drop pictures in *Integration notes* |
 
 The whole run took 3 h 11 min: about 10 minutes to rebuild synthesis,
