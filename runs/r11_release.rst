@@ -246,3 +246,71 @@ trial that replaced three of the original phases caught 17 but lost mutant
      - n/a
      - no judged marker (100 windows)
      - 18,685 um²
+
+The release runs, as the README gave them
+-----------------------------------------
+
+Release 1.0 is commit 921637a. Its design and layout scripts are those of
+commit 0ef6bea. The one later change is a testbench case, which failed the
+gate-level runs of 0ef6bea's release run from random start states, so the
+layout of both commits is one file. We call it the release layout. It differs
+from R1, the layout of commit faecf5d, only in the timing ECO, whose hold
+repair now adds 8 buffers where R1's added 2,420 (*Release bars, the outline
+in the settings, and release 1.0*).
+
+These runs were made from clean checkouts, with ``build/`` empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``signoff run --release`` on R1 (after ``make eco``), then ``make own-checks``
+     - faecf5d
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; own checks pass; 2 h 25 min
+   * - ``make signoff SIGNOFF_BARS=--release``
+     - 0ef6bea
+     - ``gatesim`` failed (``test=tile`` on both netlists from random starts, a testbench fault, fixed in 9d18c2e), and the run was stopped there; every check that had ended before it, ``slack``, ``electrical``, ``ir``, ``routing`` and ``power`` among them, passed
+   * - ``make signoff SIGNOFF_BARS=--release``
+     - 921637a
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; ``record`` within 2% of ``runs/signoff.csv``; own checks pass; 2 h 42 min (the layout rebuilt in 10 min)
+   * - ``make handoff``, ``make check-handoff-bad handoff-compare handoff-compare-bad`` (same checkout)
+     - 921637a
+     - all pass; every hand-off view is the same file as 0ef6bea's, and the comparison gave the same figures
+   * - ``make handoff``, ``make check-handoff-bad handoff-compare handoff-compare-bad``
+     - 0ef6bea
+     - every view passes its check and every bad input fails it; every port of the timing views within 2 ps of the flat block or with a named cause
+   * - ``make signoff SIGNOFF_BARS=--release`` on another machine, about 1.7 times slower, with nothing else running
+     - 60d4165 (the release layout, byte for byte)
+     - SIGNOFF FAIL by time-out: the functional mode's audit at SS had written 2,953 of 3,432 port rows when its 180 minutes (``patience = 3``) ran out, so ``sdc``, ``exceptions``, ``clocks`` and ``constrained`` ended in error and ``record`` missed their four figures. Every other check passed with the figures of the run of 921637a (setup +16.118 ps, hold +8.303 ps, 328.25 mW, goals 4 of 4), and every own check passed
+   * - ``signoff run --only placement,routing,power,slack --record`` on that layout
+     - 0ef6bea
+     - 4 passed; ``runs/signoff.csv`` was its record until release 1.1
+   * - ``.ci/run`` with an empty HOME
+     - 0ef6bea
+     - 20 passed, 0 failed, 41 min beside the sign-off runs
+   * - CI (``.ci/run``) on landing
+     - 00a4177 (921637a with later records and documents)
+     - passed, 37 min
+
+The hand-off is what ``make handoff`` writes into ``build/handoff/`` from the
+release layout: the GDS (the register files are empty cells, to be merged
+from their own layout), the netlist, the abstract LEF, a Liberty view and a
+SPEF per corner, a plain SDC per mode and corner, and the pin and macro
+tables. With the floorplan scripts in ``flow/``, the east-edge order in
+``flow/pin_order.txt`` and the SRAM power assumption in *Integration notes*,
+that is the delivery to the shader-core owner. To rebuild it, check out the
+release commit with an empty ``build/`` and run ``make handoff``; `make signoff
+SIGNOFF_BARS=--release` repeats the release run. The flow is deterministic at
+its pinned thread counts: three checkouts (two of 0ef6bea, one of 921637a)
+built the same routed DEF, byte for byte, and GDS files that differ only in
+the time stamps of their records.
+
+Open at the release, and listed in ``signoff/pending``: mutant 105 of the
+second mutant draw, equivalent at the ports, and two bits of ``tls_rsp_data``
+that miss their setup budget by 3.72 and 0.47 ps at a top timed from the
+slow Liberty view, though the flat block meets them. A third mutant draw
+run after the release (``--seed 3`` at 921637a, 28 of 30 and 19 of 20) left
+mutants 16, 17 and 102 alive; a later bench (d30edb7) catches 16 and 102,
+and 17 is listed. The README's *What is not checked* lists the rest.

@@ -335,3 +335,92 @@ handoff-sdc-kinder-bad`` (to 23:34) all passed, with the same figures as
 CI's: ``PASS slow func: 3659 of 6870 checks within 2 ps``, least output
 setup at the top ``tls_rsp_data[185] 6.95``, and ``PASS slow func: 0 of 6870
 checks kinder than sign-off by more than 2 ps`` in each mode and corner.
+
+The release runs, as the README gave them
+-----------------------------------------
+
+Release 1.1 is commit a2f13e6. It is release 1.0's layout with a timing ECO,
+and nothing before the ECO changed: no new synthesis, floorplan or clock
+tree, and the RTL is the frozen one. ``make timing-eco`` rebuilds release 1.0's
+layout from the same files and then sizes six cells on six output paths of
+``tls_rsp_data``, in place. The sign-off command's ``frozen`` check, with
+release 1.0's routed DEF as its start, holds ports, clock tree, pins, pin
+order, outline, logic and placement. The changes against 1.0:
+
+- The timing ECO, so that every port meets its budget at a top timed from
+  the views, at both corners and in both modes (least output setup slack at
+  the top 6.95 ps at SS, where 1.0 had -3.72 ps).
+- Constraints in ``eco/constraints.patch``: the ring handshake's bounds start
+  at the crossing registers instead of a whole clock, and the shift mode
+  times ``scan_en`` with its budget in place of holding it at 1
+  (*Specification*, "Test", gives the scan protocol).
+- The hand-off SDC counts each budget from the reference register's late or
+  early arrival, and reads no port more slack than the mode's own
+  constraints; ``make handoff-compare`` checks that, and that every port meets
+  its budget at the top.
+- ``patience = 5`` in the sign-off configuration, for the audits at SS (7 after the release).
+- *Integration notes* give the block's power both ways, with the register
+  files as the sign-off counts them (328.3 mW) and at the specification's
+  1.5 mW alone (99.4 mW).
+- Sixteen full-window rounds in the bench's ``test=close``, which catch mutant
+  17 of the third mutant draw; the bench keeps its 12 runs.
+
+The release run was made from a clean checkout with ``build/`` empty; the
+record and hand-off runs before it in a working checkout at the commit named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``make timing-eco`` and ``signoff run --only frozen,placement,routing,power,timing --record`` on its layout
+     - 5910c40
+     - 12 passed; ``frozen`` 7 of 7 (6 cells resized, none added, removed or moved, 48 nets rerouted); setup +16.12 ps, hold +8.42 ps; ``runs/signoff.csv`` is its record
+   * - ``make handoff-views check-handoff handoff-compare handoff-compare-bad handoff-sdc-kinder-bad`` on that layout
+     - b4a1f9c
+     - all pass; every port meets its budget at a top at both corners in both modes (least 6.95 ps); no port of the hand-off SDC more than 0.01 ps kinder than the mode's own constraints
+   * - ``.ci/run`` with an empty HOME
+     - fcd94b2
+     - 22 passed, 0 failed, 44 min
+   * - ``make signoff SIGNOFF_BARS=--release``
+     - a2f13e6
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults; ``frozen`` 7 of 7 (6 cells resized, none added, removed or moved, 48 nets rerouted); ``record`` 18 of 18, every figure equal to ``runs/signoff.csv`` (setup +16.119 ps, hold +8.415 ps, 328.25 mW); own checks pass; 4 h 33 min
+   * - ``.ci/run`` with an empty HOME, beside that run
+     - a2f13e6
+     - 22 passed, 0 failed, 65 min; among them ``make handoff-views check-handoff check-handoff-bad handoff-compare handoff-compare-bad handoff-sdc-kinder-bad``, with every port meeting its budget at the top (least 6.95 ps) and none more than 0.01 ps kinder
+   * - ``make handoff``, then ``make check-handoff-bad handoff-compare handoff-compare-bad handoff-sdc-kinder-bad`` (the release run's checkout, after it)
+     - a2f13e6
+     - all pass, 14 min; at the top every port meets its budget at both corners in both modes (least 6.95 ps, ``tls_rsp_data[185]``, SS); no check of the hand-off SDC more than 0.01 ps kinder than the mode's own constraints; every bad input fails its check
+   * - ``.ci/run`` with an empty HOME, nothing else running
+     - 469d827 (a2f13e6 with its records and ``patience = 7``)
+     - 22 passed, 0 failed, 65 min
+
+The whole release run took 4 h 33 min on a machine of 15 cores and 48 GB (a
+Xeon at 2.0 GHz), with the sign-off command at ``-j 4``: 19 minutes to rebuild
+synthesis, layout and the timing ECO, 4 h 9 min for the sign-off command and
+6 minutes for the own checks, with CI of the same commit beside it for 65
+minutes. Its longest checks are the two audits at SS, one OpenROAD thread
+each, on which ``sdc``, ``exceptions``, ``clocks`` and ``constrained`` wait: 178
+minutes for the functional mode and 186 for the shift mode (103 and 105
+minutes in the record run, on the machine before this one, with only the
+timing checks beside them).
+Release 1.1 has ``patience = 5``, which gives each audit 300 minutes, 1.6
+times the longer one of its release run, so it leaves less room than a
+machine twice as slow needs. The commit after it sets ``patience = 7`` (420
+minutes), which release 1.2's run used: 2.36 times its audits' 178 minutes
+(this record, and *Release 1.2: the new window signed off*).
+
+Open at release 1.1: mutant 105 of the second mutant draw, equivalent at
+the ports and listed in ``signoff/pending``; and the audits' time-out, which in
+release 1.1's own run was 1.6 times the audit's time, not twice (2.36 times
+in release 1.2's run, with ``patience = 7``). The README's *What is not checked* lists
+the gaps, among them the DRC windows that no draw has checked, the register
+files' estimates, and the pair bits of the packer's rank that ``test=close``
+does not reach.
+
+To rebuild a release, check out its commit with an empty ``build/`` and run
+``make handoff`` for the views and ``make signoff SIGNOFF_BARS=--release`` for
+its release run: 921637a for release 1.0, whose layout is the ECO's in
+``results/asap7/pixel_packer/eco``, and a2f13e6 for release 1.1, whose layout is
+in ``results/asap7/pixel_packer/timing_eco``.
