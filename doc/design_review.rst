@@ -55,8 +55,9 @@ the lane count*.
      - Trunk on M7 with a wide rule, SLVT only for clock buffers and gates,
        swapped in after the tree, 340 ps planned.
      - clock tree insertion and skew script, SLVT share script
-     - run; 368.6 ps and 55.4 ps at SS, 289.5 and 49.0 at TT, 249.5 and
-       47.1 at FF, SLVT 20.9% of cells (commit 034a65d)
+     - run; release 1.3: 368.4 ps and 50.5 ps at SS, 290.9 and 46.7 at
+       TT, 250.1 and 44.5 at FF, SLVT 13.5% of cells (commit 92bcd7f; row
+       C-20 gives release 1.2's miss)
    * - DR-4
      - Tile request could release a quad's in-flight bit
      - A store at an in-flight position clears the bit, and the next quad
@@ -225,7 +226,10 @@ timing ECO on the release layout*). Rows C-17 to C-19 came after release
 1.1 and are mended by an RTL change, a constraint change and the locked
 limits, with a new layout, release 1.2 (run records *Free window allocation and shift-mode
 hold on the ring crossing* and *Release 1.2: the new window signed off*). The RTL change alters the window's
-organization, so it had its own review, row W-1.
+organization, so it had its own review, row W-1. Rows C-20 and C-21 are
+targets that release 1.2 missed; release 1.3 mends the first and not the
+second (run record *Register files on the built clock tree, the starting
+utilization, and release 1.3*).
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +442,31 @@ organization, so it had its own review, row W-1.
      - ``size``
      - run; 112,452 cells, at most 123,000 (release 1.2's release run;
        112,450 in sign-off run P1)
+   * - C-20
+     - Clock tree over its limits at SS
+     - The register files' clock pins were taken off the clock net before
+       the tree and hung on inner tree nets afterwards. Eight macro buffers,
+       50 to 109 um away, loaded the net above the window's pair bits
+       (65.7 fF, 102 ps of slew at the next buffer), and core_clk measured
+       403.2 ps of insertion and 65.2 ps of skew at SS in release 1.2.
+     - serious
+     - The clock pins stay on the clock net while the tree is built, and
+       the tree builder balances them with the registers.
+     - ``make check-clock-tree`` at SS, TT and FF; ``clocks``
+     - run; 368.4 and 50.5 ps at SS, 290.9 and 46.7 at TT, 250.1 and 44.5
+       at FF (release 1.3)
+   * - C-21
+     - Starting utilization over 56%
+     - The window's free allocation added 16,500 synthesized cells in the
+       outline frozen for the earlier netlist: 59.8% at the floorplan,
+       where the check allows 58%.
+     - serious
+     - None found. Synthesis at high effort or with the area goal, the
+       window's state compares taken apart, and registers left free to
+       merge gave 59.0 to 59.9% by the sizing script; the miss is listed in
+       ``signoff/pending``.
+     - ``make check-floorplan``
+     - run; fails at 59.8% (release 1.3)
    * - W-1
      - Review of the window's free allocation
      - Cases worked through the new window: overflow or two quads in one

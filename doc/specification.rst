@@ -396,9 +396,11 @@ from the ``core_clk`` pin as it builds, and those buffers are the trunk: they
 are named ``clock_trunk_N``, take the wide rule and are routed on M6 and M7.
 A tree built only below a trunk of our own, on the list of gated nets, left
 every gated branch unbalanced, with about 300 ps of skew. The register files'
-clock pins are taken off the clock before the tree is built and hung two
-levels up the register tree afterwards, each with a buffer of its own beside
-its pins. One level up they came about 35 ps after the latest register.
+clock pins stay on the clock net while the tree is built, so the tree builder
+balances them with the registers. Taken off the net and hung by hand on the
+built tree, each with a buffer beside its pins, they put 50 to 109 um of wire
+on inner tree nets that also clock the window, and that branch came about 35
+ps late.
 
 With LVT buffers a level costs about 48 ps and the estimate comes to about 390
 ps, over the 380 ps limit, and with RVT to about 500 ps. Clock buffers and clock
@@ -412,14 +414,14 @@ remaining 20 ps are kept for the macros' clock pins, whose load is known only
 from the typical-only view. Both limits apply at every corner, and the
 insertion and skew script checks them after the tree is built.
 
-The routed layout measures 368.6 ps of insertion and 55.4 ps of skew at SS,
-289.5 and 49.0 ps at TT, and 249.5 and 47.1 ps at FF (``make
-check-clock-tree`` in the whole sign-off of commit 034a65d, and again on the
-same layout of commit faecf5d). That leaves 11.4 ps of the insertion limit
-and 4.6 ps of the skew limit at SS, where the plan kept 40 ps and 20 ps.
-The frozen die is 153 by 306 um rather than the plan's 142 by 284, so the
-middle lies 76 + 153 = 229 um from the entry and the far corner another 230
-um, 459 um in all against the planned 426.
+The routed layout of release 1.3 measures 368.4 ps of insertion and 50.5 ps
+of skew at SS, 290.9 and 46.7 ps at TT, and 250.1 and 44.5 ps at FF (``make
+check-clock-tree``), with a register file's clock pin as the latest sink.
+That leaves 11.6 ps of the insertion limit and 9.5 ps of the skew limit at
+SS, where the plan kept 40 ps and 20 ps. The frozen die is 153 by 306 um
+rather than the plan's 142 by 284, so the middle lies 76 + 153 = 229 um from
+the entry and the far corner another 230 um, 459 um in all against the
+planned 426.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and clocks only the ring stop. A
 register access crosses to the core by a four-phase request and acknowledge
