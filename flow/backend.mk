@@ -140,16 +140,18 @@ check-clock-tree:
 	  --work $(BACKEND_CHECKS)/clock_tree
 
 # The check must refuse a layout whose clock trunk starts with a slow delay
-# cell, and a miss over the figure that its open item lists
+# cell, and the same layout where an open item lists its insertion at SS up
+# to a figure that the miss goes over
 check-clock-tree-bad:
 	mkdir -p $(BACKEND_CHECKS)/clock_tree_bad
 	$(PYTHON) tests/cases/slow_clock_trunk.py $(FLOW_SIGNED_RESULTS)/6_final.def $(BACKEND_CHECKS)/clock_tree_bad/slow_trunk.def
 	! $(CHECK_CLOCK_TREE) --def $(BACKEND_CHECKS)/clock_tree_bad/slow_trunk.def --spef $(FLOW_SIGNED_RESULTS)/6_final.spef \
 	  --work $(BACKEND_CHECKS)/clock_tree_bad > $(BACKEND_CHECKS)/clock_tree_bad/check.log
 	grep -q '^FAIL core_clk SS: insertion over' $(BACKEND_CHECKS)/clock_tree_bad/check.log
-	sed 's/^\(clock_tree_insertion_core_clk_SS  *\)[0-9.]* ps/\1380.5 ps/' signoff/pending > $(BACKEND_CHECKS)/clock_tree_bad/pending_low
-	grep -q '^clock_tree_insertion_core_clk_SS  *380.5 ps' $(BACKEND_CHECKS)/clock_tree_bad/pending_low
-	! $(CHECK_CLOCK_TREE) --def $(FLOW_SIGNED_RESULTS)/6_final.def --spef $(FLOW_SIGNED_RESULTS)/6_final.spef \
+	{ grep -v '^clock_tree_insertion_core_clk_SS ' signoff/pending; \
+	  echo 'clock_tree_insertion_core_clk_SS  380.5 ps of core_clk insertion at SS, a bad input'; } \
+	  > $(BACKEND_CHECKS)/clock_tree_bad/pending_low
+	! $(CHECK_CLOCK_TREE) --def $(BACKEND_CHECKS)/clock_tree_bad/slow_trunk.def --spef $(FLOW_SIGNED_RESULTS)/6_final.spef \
 	  --work $(BACKEND_CHECKS)/clock_tree_bad/listed_low --pending $(BACKEND_CHECKS)/clock_tree_bad/pending_low \
 	  > $(BACKEND_CHECKS)/clock_tree_bad/listed_low.log
 	grep -q '^FAIL core_clk SS: insertion over' $(BACKEND_CHECKS)/clock_tree_bad/listed_low.log
