@@ -320,6 +320,36 @@ that decided something is named in the last column.
      - 0
      - 20,495 (sign-off R2)
      - *Release 1.2: the new window signed off*
+   * - Window's size in synthesis: high effort, area goal, state compares taken apart, registers free
+     - 79a346c, copies of its synthesis script and window
+     - synthesis only
+     - estimate: high effort -113, the others met
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,206 to 25,617 at synthesis (59.0% to 59.9% of the frozen core, against 60.0%)
+     - *Register files on the built clock tree*
+   * - Register files on the built clock tree
+     - 79a346c (flow ae6ad03)
+     - ECO, timing ECO, GDS; sign-off slack, electrical and power: pass
+     - +2.2 (flow); sign-off +3.6
+     - 0 (flow)
+     - +23.6 SS, +8.8 FF (flow); sign-off +4.6
+     - 185 tracks over on 173 gcell edges at global route
+     - 0
+     - 20,698 (sign-off R3)
+     - *Register files on the built clock tree*
+   * - Release 1.3: release run R3 from a clean checkout
+     - 79a346c (release commit 92bcd7f)
+     - synthesis to timing ECO and GDS; whole sign-off with the release bars: SIGNOFF PASS, 28 passed; own checks pass; ``make check-floorplan`` fails at 59.8% (listed)
+     - +2.2 (flow); sign-off +3.611
+     - 0 (flow)
+     - +23.6 SS, +8.8 FF (flow); sign-off +4.622
+     - as above
+     - 0
+     - 20,698 (sign-off R3)
+     - *Register files on the built clock tree*
 
 ``signoff.csv`` is written by ``make signoff`` (``--record``) when a plain
 whole run ends, or for some checks by ``signoff run --only ... --record``. The
