@@ -6,15 +6,16 @@ edge, the shader core on its east edge and the tile load/store engine on its
 north edge. These notes are for the shader-core owner and for chip
 integration. The ports and their protocols are in *Interface*, and the design
 behind the figures below is in *Specification*. The notes describe the
-hand-off of release 1.2, commit 26404cc (*Release 1.2* in the README). Its
-window differs from release 1.1's: a quad goes into any free entry, and
-``quad_ready`` follows the count of held quads (*Interface*, *Quad input*).
-The block was synthesized and laid out again in the same frozen outline,
-with the same pins, and its layout is the one that ``make timing-eco``
-builds. Earlier layouts are named where a figure comes from one: release
-1.0 (commit 921637a), release 1.1 (a2f13e6), and R1, the layout of commit
-faecf5d, on which the sign-off command first ran with ``--release``.
-Figures without a name are release 1.2's.
+hand-off of release 1.3, commit 92bcd7f (*Releases* in the README). Its
+window takes a quad into any free entry, and ``quad_ready`` follows the
+count of held quads (*Interface*, *Quad input*). Its netlist and placement
+are release 1.2's, and its clock tree takes the register files as sinks of
+the tree builder, which brings core_clk within its insertion and skew
+limits. The layout is the one that ``make timing-eco`` builds. Earlier
+layouts are named where a figure comes from one: release 1.0 (commit
+921637a), release 1.1 (a2f13e6), release 1.2 (26404cc), and R1, the layout
+of commit faecf5d, on which the sign-off command first ran with
+``--release``. Figures without a name are release 1.3's.
 
 What the neighbours must do
 ---------------------------
@@ -23,7 +24,7 @@ In normal operation the block relies on its neighbours for the following.
 
 * The rasterizer offers quads on ``quad_valid`` and ``quad_desc`` and keeps
   to 300 ps of each cycle outside the block. ``quad_valid`` passes logic
-  before its first register and keeps only about 16 ps of setup slack inside
+  before its first register and keeps only about 26 ps of setup slack inside
   the block, so no time can be borrowed there.
 * The shader core registers the read and write-back ports at its own west
   edge in the order of the east pins (*East pins* below) and keeps to 290 ps
@@ -70,12 +71,14 @@ their first register: ``quad_valid``, ``wb_valid``, ``wb_slot_valid``,
 ``rd_credit``, ``tls_req_valid``, ``tls_rsp_ready`` and ``ring_in_valid``.
 ``tls_rsp_ready`` also drives the enable of the tile port's response clock
 gate, whose clock came about 105 ps before the registers' mean in release
-1.0, so that path has little time inside the block (23.4 ps of setup slack
+1.0, so that path has little time inside the block (7.9 ps of setup slack
 at the slow corner). The neighbours must keep exactly to the outside shares
 above on these inputs, because no time is left to borrow on ``quad_valid``
-in particular (16.0 ps of setup slack on ``quad_valid[4]`` at the slow
-corner; both in the router's timer on the hand-off netlist and SPEF, ``make
-handoff-compare`` in CI of aa4f2f4, which builds this layout). The
+and ``tls_rsp_ready`` in particular (25.9 ps of setup slack on
+``quad_valid[0]`` at the slow corner; both in the router's timer on the
+hand-off netlist and SPEF, ``make handoff-compare`` in CI of 92bcd7f). The
+least setup slack of all inputs is on the tile port's data, 3.5 ps on
+``tls_req_data[205]``, whose registers sit at the north-east corner. The
 block's own share, how it follows from the period, and the time each of
 these paths leaves are in *Specification*, section *Budgets*. Ports are timed
 with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
@@ -93,22 +96,21 @@ Clocks
 ``core_clk`` enters at the south end of the west edge. Its insertion delay
 inside the block is at most 380 ps and its skew at most 60 ps at every corner
 (340 ps and 40 ps planned), so that the block stays balanced with the shader
-core. Release 1.2 misses both limits at SS: it measures 403.2 ps and 65.2 ps
-there, 321.3 and 59.3 ps at TT and 279.6 and 57.2 ps at FF (``make
-check-clock-tree``; the two misses are listed in ``signoff/pending``, and
-release 1.1 had 368.6 and 55.4 ps at SS). The chip's tree must allow for the
+core. Release 1.3 measures 368.4 ps and 50.5 ps at SS, 290.9 and 46.7 ps at
+TT, and 250.1 and 44.5 ps at FF (``make check-clock-tree``); its latest
+sink is a register file's clock pin. The chip's tree must allow for the
 latest figure. The port budgets count from the mean clock arrival at the
-block's registers, 329.8 ps at the slow corner and 222.0 ps at the fast one
-(``flow/handoff_arrival.tcl`` in ``make handoff-views``, CI of aa4f2f4), so
+block's registers, 309.5 ps at the slow corner and 203.4 ps at the fast one
+(``flow/handoff_arrival.tcl`` in ``make handoff-views``, CI of 92bcd7f), so
 the shader core's and the load/store engine's port registers should see
 their clock at about the same time.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``core_clk`` and needs no balancing
-in the ``func`` mode. Inside the block four buffers at its root delay it
+in the ``func`` mode. Inside the block three buffers at its root delay it
 towards the core clock, so that in the ``shift`` mode, where both clocks
 come from the tester's one 100 MHz clock, the ring handshake's paths into the
-core meet hold; its mean register arrival is 234.5 ps at the slow corner and
-126.0 ps at the fast one, and its skew 1.8 ps at SS.
+core meet hold; its mean register arrival is 236.0 ps at the slow corner and
+134.2 ps at the fast one, and its skew 3.8 ps at SS.
 
 East pins
 ---------
@@ -177,7 +179,7 @@ group has a pin every 0.1275 um in y on average.
 The color group spans 138.624 um and the depth group 138.628 um, 1,088 pins
 each, and the sideband 24.448 um with 193 pins, 2,369 east pins in all. The
 figures were measured from the pin table that ``make handoff-views`` wrote
-of the final DEF, in R1 and again in release 1.2 (CI of aa4f2f4), which
+of the final DEF, in R1 and again in release 1.3 (CI of 92bcd7f), which
 places every pin where R1 did. That table also shows every one of the 3,437
 pins in its planned place of ``flow/pin_order.txt``.
 
@@ -222,8 +224,8 @@ each macro, and the grid is fed from the seven M9 straps across the die.
 Block power
 ~~~~~~~~~~~
 
-The sign-off command's power check of the release 1.2 layout gives 332.09 mW
-(its release run). The table gives it by group from the command's table of
+The sign-off command's power check of the release 1.3 layout gives 332.21 mW
+(its release run R3). The table gives it by group from the command's table of
 instance power, and
 beside it the same run with each register file at the specification's 1.5 mW
 and nothing else (``make power-figures``, ``scripts/power_groups.py``). The
@@ -237,40 +239,40 @@ figure.
      - Instances
      - Sign-off (Liberty and 1.5 mW a register file)
      - Register files at 1.5 mW alone
-   * - Clock tree (clock buffers, trunk, macro clock buffers, clock gates)
-     - 2,460
-     - 11.9 mW (3.6%)
-     - 11.9 mW (11.5%)
+   * - Clock tree (clock buffers, trunk, clock gates)
+     - 2,407
+     - 11.6 mW (3.5%)
+     - 11.6 mW (11.3%)
    * - Registers (scan flops)
      - 18,971
-     - 17.5 mW (5.3%)
-     - 17.5 mW (17.0%)
+     - 17.4 mW (5.2%)
+     - 17.4 mW (16.9%)
    * - Register files
      - 32
      - 277.3 mW (83.5%)
-     - 48.0 mW (46.7%)
+     - 48.0 mW (46.6%)
    * - Logic, buffers and hold buffers
-     - 276,691
-     - 25.5 mW (7.7%)
-     - 25.5 mW (24.8%)
+     - 279,265
+     - 25.9 mW (7.8%)
+     - 25.9 mW (25.2%)
    * - Block
-     - 298,154 with fill and taps
-     - 332.1 mW
-     - 102.8 mW
+     - 300,675 with fill and taps
+     - 332.2 mW
+     - 102.9 mW
 
 Both totals are estimates, since the register files have no power model.
 Glitch power is left out, because the activity comes from a run without cell
 delays. Until a model exists, chip power planning should use the sign-off
-figure, 332.1 mW, with 8.65 mW a register file spread over the macro's area.
+figure, 332.2 mW, with 8.65 mW a register file spread over the macro's area.
 It is the larger of the two, and it is the power at which the block's grid
-and static IR drop below were signed off. The specification's figure, 102.8
+and static IR drop below were signed off. The specification's figure, 102.9
 mW, is the block's power if a register file draws no more than 1.5 mW, and it
 can replace the other once a model confirms that.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Release 1.2's release run gives a worst static drop of 17.6 mV (2.51%) on
+Release 1.3's release run gives a worst static drop of 17.3 mV (2.47%) on
 ``VDD`` and 17.8 mV (2.54%) on ``VSS``, against 21 mV (release 1.0 had 1.84%
 and 2.54%). The pictures, from that run, show the worst drop of each 0.5 um
 square of the die,
@@ -307,8 +309,9 @@ The minimum reset lengths are in *Interface*, section *Clocks and resets*.
 Deliverables
 ------------
 
-The views are those of the release 1.2 layout, the one that is signed off.
-In a checkout of 26404cc with an empty ``build/``, ``make handoff`` builds
+The views are those of the release 1.3 layout, the one that is handed off
+(it is not signed off, *Status*). In a checkout of 92bcd7f with an empty
+``build/``, ``make handoff`` builds
 the layout, with its ECO and timing ECO, and writes the views into
 ``build/handoff/``. ``make handoff-views`` writes them again from the timing
 ECO's results as they stand. Both read the constraints in ``constraints/``.
@@ -412,15 +415,15 @@ A few things to know when using them:
   files set propagated clocks.
 * Timed on the flat block (hand-off netlist and SPEF) in the router's
   timer, an SDC file gives no port more slack than the mode's own
-  constraints do. In release 1.2 no check in either mode or corner reads
+  constraints do. In release 1.3 no check in either mode or corner reads
   more than 0.01 ps more. Outputs read less by the credit for the clock path
   that the launching register shares with the reference register, which the
   mode's own constraints get because they name that register, and which
   plain SDC cannot carry (its size is given under *Timing views at the
   top*). OpenROAD, in which the sign-off command times the block, counts the
   outputs' maximum delays more kindly still, as described there. The least
-  slack at the block under a hand-off SDC file is 8.65 ps
-  (``tls_rsp_data[160]``, slow, ``func``; CI of aa4f2f4). ``make handoff-compare`` times the
+  slack at the block under a hand-off SDC file is 3.52 ps
+  (``tls_req_data[205]``, slow, ``func``; CI of 92bcd7f). ``make handoff-compare`` times the
   flat block under each SDC file and fails if any port reads more than 2 ps
   more slack than under the mode's own constraints (``handoff_summary.txt``).
 
@@ -472,8 +475,8 @@ The budgets count from the mean clock arrival at the block's registers,
 which lies inside the view. A top gives its input and output delays from the
 arrival at the block's reference register (the register whose arrival is
 nearest the mean), counted from the clock edge at the block's clock port with
-the specification's driver on it. Release 1.2 gives these figures
-(``make handoff-compare`` in CI of aa4f2f4, ``arrival_*.tcl``):
+the specification's driver on it. Release 1.3 gives these figures
+(``make handoff-compare`` in CI of 92bcd7f, ``arrival_*.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -484,15 +487,15 @@ the specification's driver on it. Release 1.2 gives these figures
      - Fast, early
      - Fast, late
    * - ``core_clk``
-     - 307.5 ps
-     - 352.1 ps
-     - 206.3 ps
-     - 237.8 ps
+     - 287.6 ps
+     - 331.4 ps
+     - 188.5 ps
+     - 218.2 ps
    * - ``ring_clk``
-     - 219.3 ps
-     - 249.7 ps
-     - 118.1 ps
-     - 133.9 ps
+     - 220.4 ps
+     - 251.7 ps
+     - 125.5 ps
+     - 142.8 ps
 
 ``make handoff-compare`` writes them into
 ``build/backend/handoff_compare/arrival_CORNER_MODE.tcl``. An input's maximum
@@ -552,8 +555,8 @@ carry. The flat block credits the part of the clock path that each output's
 launch register shares with the reference register (clock reconvergence
 pessimism removal), which no top can see, since the neighbour's register
 shares no clock path inside the block. At a top, the outputs therefore read
-that credit worse than the flat block in the router's timer. In release 1.2
-it is 19.8 to 30.3 ps at the slow corner and 11.1 to 23.0 ps at the fast
+that credit worse than the flat block in the router's timer. In release 1.3
+it is 17.1 to 38.0 ps at the slow corner and 10.4 to 21.9 ps at the fast
 one.
 OpenROAD, in which the sign-off command times the block, counts an output's
 maximum delay from the reference register's late arrival instead and gives
@@ -564,7 +567,7 @@ The timing ECO (``make timing-eco``, two rounds) sizes the drivers of port
 paths against budgets counted as a top counts them, so every port meets its
 budget at a top timed from the views, at both corners and in both modes.
 The least slacks at such a top (``make handoff-compare`` in CI of
-aa4f2f4):
+92bcd7f):
 
 .. list-table::
    :header-rows: 1
@@ -573,25 +576,25 @@ aa4f2f4):
      - Least slack
      - Port and corner
    * - Output setup
-     - 8.62 ps
-     - ``tls_rsp_data[158]``, slow, ``func``
+     - 9.22 ps
+     - ``tls_rsp_data[192]``, slow, ``func``
    * - Input setup
-     - 14.73 ps
-     - ``tls_req_data[191]``, slow, ``func``
+     - 3.40 ps
+     - ``tls_req_data[205]``, slow, ``func``
    * - Output hold
-     - 15.10 ps
-     - ``rd_slot_valid[2]``, fast
+     - 20.43 ps
+     - ``rd_wave[1]``, fast
    * - Input hold
-     - 9.64 ps
-     - ``quad_desc[209]``, fast
+     - 8.60 ps
+     - ``quad_desc[22]``, fast
 
 The top times scan shift with the same view, under the ``shift`` mode's
 constraints at its own ports (both clocks at 10 ns, 40% budgets, ``scan_en``
 timed with the shift budget). Case analysis on ``scan_en`` in ``func`` does
 not reach inside the view, whose arcs hold the functional and the scan paths
 alike, so a shift-mode view is not needed. In ``shift`` every setup slack at
-the top but the reset bounds' is over 3.6 ns, ``scan_en``'s among them
-(3,646 ps at the slow corner), and the hold checks are those of the
+the top but the reset bounds' is over 3.3 ns, ``scan_en``'s among them
+(3,395 ps at the slow corner), and the hold checks are those of the
 functional mode.
 
 ``make handoff-compare`` times a top that instantiates the view, with the
@@ -603,32 +606,32 @@ the output credit above and the reset bounds, every port agrees within 2 ps,
 except inputs whose wire inside the block is long (6 to 20 fF, at
 ``quad_desc`` and ``wb_data`` mostly). Liberty gives that wire to the top as a
 lumped capacitance, so the top's driver sees the whole of it and the pin
-another slew, and in release 1.2 296 such inputs at the slow corner and
-367 at the fast one read up to 10.5 ps worse at setup and 10.8 ps better at
+another slew, and in release 1.3 345 such inputs at the slow corner and
+443 at the fast one read up to 9.7 ps worse at setup and 9.4 ps better at
 hold. In the release 1.0 layout the setup of ``quad_valid[0]`` and
 ``quad_valid[1]`` read 3.4 ps better at the slow corner, for a cause not
-found (``flow/handoff_listed.txt``); in release 1.2 no check needs that
+found (``flow/handoff_listed.txt``); in release 1.3 no check needs that
 list. The clock tree arcs agree with the flat block's register arrivals
-within 0.2 ps. In release 1.2, 3,276 of the 6,870 checks at the slow corner
+within 0.2 ps. In release 1.3, 3,447 of the 6,870 checks at the slow corner
 in ``func`` agree within 2 ps, and every other check has one of the causes
 above.
 
 Status
 ------
 
-.. admonition:: Signed off
+.. admonition:: Not signed off
 
-   Release 1.2 is commit 26404cc. Its whole sign-off with the release bars,
-   from a clean checkout with an empty ``build/``, gave SIGNOFF PASS with 28
-   checks passed, and the project's own checks passed after it. The README's
-   *Release 1.2* and the run record *Release 1.2: the new window signed off*
-   give the runs behind these views. The register files' timing, and the
-   block's power and IR drop, are estimates, because the SRAMs have only a
-   typical timing view and no power model. Open items, listed in
-   ``signoff/pending``: core_clk's insertion delay and skew at SS (403.2 ps
-   and 65.2 ps, against 380 and 60; *Clocks*), the floorplan's starting
-   utilization (59.8%, against 56%), and one mutant of the testbench's second
-   draw, equivalent at the ports. Release 1.1's two known faults (*Design
-   review*, C-17 and C-18) are mended in release 1.2: the window takes eight
-   quads whenever at most 24 are held, wherever they sit, and the shift mode
-   times hold on the ring stop's crossing paths into the core.
+   Release 1.3 is commit 92bcd7f, and these views are its own. Its whole
+   sign-off with the release bars, from a clean checkout with an empty
+   ``build/``, gave SIGNOFF PASS with 28 checks passed, and the project's own checks
+   passed after it, but one target of the specification is missed, so the block is not
+   signed off: the starting utilization in the frozen outline is 59.8%
+   against 56% (``make check-floorplan`` allows 2 points). The window's free
+   allocation, an RTL change after the outline was frozen, added 16,500
+   synthesized cells, and the attempts to win that area back are in the run
+   record *Register files on the built clock tree, the starting utilization,
+   and release 1.3*. The layout itself routes with no DRC violation at
+   62.2% after placement. Also listed in ``signoff/pending``: one mutant of
+   the testbench's second draw, equivalent at the ports. The register files'
+   timing, and the block's power and IR drop, are estimates, because the
+   SRAMs have only a typical timing view and no power model.

@@ -786,10 +786,10 @@ The response clock gate hangs at the first level of the tree, and its clock
 arrives at 208 ps at SS, against 313 ps at the reference register of the
 budgets, so its enable is due about 105 ps earlier than a register's data.
 In that layout ``quad_valid`` had the least slack of every path in the block
-in sign-off; in release 1.2 the least is the input ``tls_req_data[136]``, at
-+4.3 ps in its release run, and ``quad_valid[4]`` keeps 16.0 ps in the
-router's timer on the hand-off netlist and SPEF (``make handoff-compare`` in
-CI of aa4f2f4).
+in sign-off; in release 1.3 the least is the input ``tls_req_data[220]``, at
++3.6 ps in its release run, and ``quad_valid[0]`` keeps 25.9 ps and
+``tls_rsp_ready`` 7.9 ps in the router's timer on the hand-off netlist and
+SPEF (``make handoff-compare`` in CI of 92bcd7f).
 Every one of these paths meets setup, so no RTL change is needed for them,
 but none of the neighbours may take more than its outside share there.
 ``scan_en`` reaches the scan enables of the 19,014 flops and the test enables
