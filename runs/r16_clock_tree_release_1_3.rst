@@ -131,7 +131,8 @@ end by plain timing is a pair bit's same-state input, -372 ps), and
 synthesis sizes them up to meet its estimate of the clock. Even with one
 whole part gone the block reads 57.7%, about 57.5% at the check.
 
-Three attempts on the window's size, each read on its synthesized netlist:
+Three attempts on the window's size, each read on its synthesized netlist
+(``tools/README.rst`` names the synthesis settings of each):
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +141,13 @@ Three attempts on the window's size, each read on its synthesized netlist:
      - Flat area
      - Frozen core
      - Note
-   * - 1. synthesis at high effort (``synthesize -effort high``; three tries
-       gave the same netlist)
+   * - 1. synthesis at its high effort (three draws gave the same
+       netlist)
      - 25,206 um²
      - 59.0%
      - its own estimate then misses the clock by 113 ps
        (``u_write_xbar.port_wave[1]`` to ``u_wave_table.written_lanes[9]``)
-   * - 1b. synthesis with the area goal (``-goal area``)
+   * - 1b. synthesis with area as its goal
      - 25,508 um²
      - 59.7%
      - clock met by the estimate
@@ -158,7 +159,8 @@ Three attempts on the window's size, each read on its synthesized netlist:
      - 59.9%
      - the window alone fell to 5,990 um² with its hierarchy kept;
        59.4% at high effort
-   * - 3. registers left free to merge (``set_keep_registers`` off)
+   * - 3. registers left free to merge (the synthesis script without its
+       rule that keeps every register)
      - 25,476 um²
      - 59.6%
      - the sign-off's ``rtl`` check relies on the kept registers
