@@ -338,7 +338,8 @@ passed on the layout (368.4 and 50.5 ps at SS). Commit aa7fed5 gives that
 bad input its own row, listing the slow-trunk layout's insertion at SS as
 open up to 380.5 ps, and the check must fail it with "insertion over"; it
 does (538.5 ps measured). CI of aa7fed5 (own clean clone, empty HOME, beside
-R3): 24 passed, 0 failed, 51 min.
+R3): 24 passed, 0 failed, 51 min. CI of 24f5ef0 (the release's documents):
+24 passed, 0 failed, 54 min.
 
 Not run on release 1.3's layout: DRC draws beyond the three above, ``make
 margins``, and a measure of the ring crossing's own hold. The second and

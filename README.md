@@ -176,7 +176,8 @@ a clean checkout with `build/` empty. Its run record holds the runs in full.
 | 1.3 | 92bcd7f | 1.2's netlist and placement; register files kept on the clock net while the tree is built | R3: SIGNOFF PASS, 28 passed, 3 h 11 min; not signed off, since the starting utilization stands missed | *Register files on the built clock tree, the starting utilization, and release 1.3* |
 
 CI (`.ci/run`, own clean checkout, empty HOME) of aa7fed5 passed all 24 of
-its steps in 51 minutes. CI of 92bcd7f had failed one, the clock tree
+its steps in 51 minutes, and so did CI of 24f5ef0, with these documents, in
+54 minutes. CI of 92bcd7f had failed one, the clock tree
 check's bad input, which lowered a listed figure that the release no longer
 lists; aa7fed5 gives that input a listed row of its own.
 
